@@ -1,0 +1,312 @@
+module gbx_rx_window #(
+  parameter int COMPACT_BLOCKS = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_scan_en,
+  input  logic         link_up,
+  input  logic         credit_ok,
+  input  logic [513:0] in_data,
+  input  logic [1:0]   in_keep,
+  input  logic [1:0]   in_sub,
+  input  logic [1:0]   in_start,
+  input  logic [1:0]   in_terminate,
+  input  logic [1:0]   in_error,
+  output logic         take,
+  output logic [1:0]   drop_count,
+  output logic [513:0] beat_data,
+  output logic [1:0]   beat_valid,
+  output logic [1:0]   beat_sub,
+  output logic         beat_start,
+  output logic [1:0]   beat_terminate,
+  output logic [1:0]   beat_error
+);
+
+  localparam int SLOTS = COMPACT_BLOCKS;
+
+  // slot state
+  logic [SLOTS-1:0]            slot_valid;
+  logic [SLOTS-1:0][1:0]       slot_sub;
+  logic [SLOTS-1:0][2:0]       slot_rank;
+  logic [SLOTS-1:0]            slot_first;
+  logic [SLOTS-1:0]            slot_second;
+  logic [SLOTS-1:0][1:0]       slot_wait;
+  logic [SLOTS-1:0]            slot_start;
+  logic [SLOTS-1:0]            slot_terminate;
+  logic [SLOTS-1:0]            slot_error;
+  logic [SLOTS-1:0][256:0]     slot_data;
+  logic [3:0][2:0]             sub_count;
+
+  // pair relations, kept for i < j only
+  logic [SLOTS-1:0][SLOTS-1:0] same_q;
+  logic [SLOTS-1:0][SLOTS-1:0] older_q;
+  logic [SLOTS-1:0][SLOTS-1:0] same;
+  logic [SLOTS-1:0][SLOTS-1:0] older;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (i < j) begin
+          same[i][j]  = same_q[i][j];
+          older[i][j] = older_q[i][j];
+        end else if (i > j) begin
+          same[i][j]  = same_q[j][i];
+          older[i][j] = ~older_q[j][i];
+        end else begin
+          same[i][j]  = 1'b1;
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ready beats, each ranked at the block that completed it
+  logic [SLOTS-1:0] first;
+  logic [SLOTS-1:0] second;
+  logic [SLOTS-1:0] head_terminate;
+  logic [SLOTS-1:0] alone;
+  logic [SLOTS-1:0] pair;
+  logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] win;
+
+  always_comb begin
+    first  = slot_valid & slot_first;
+    second = slot_valid & slot_second;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_terminate[i] = 1'b0;
+      alone[i]          = 1'b1;
+      for (int j = 0; j < SLOTS; j++) begin
+        head_terminate[i] = head_terminate[i] | (same[i][j] & first[j] & slot_terminate[j]);
+        if (j != i) begin
+          alone[i] = alone[i] & ~(same[i][j] & slot_valid[j]);
+        end
+      end
+      pair[i]  = second[i] & ~head_terminate[i] & ~slot_start[i];
+      ready[i] = (second[i] & ~head_terminate[i])
+               | (first[i] & slot_terminate[i])
+               | (first[i] & slot_wait[i][1] & alone[i]);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      win[i] = ready[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j != i) begin
+          win[i] = win[i] & ~(ready[j] & older[j][i]);
+        end
+      end
+    end
+  end
+
+  // blocks of the winning beat
+  logic [SLOTS-1:0] winner_sub;
+  logic [SLOTS-1:0] select0;
+  logic [SLOTS-1:0] select1;
+  logic [SLOTS-1:0] leave;
+  logic [3:0]       leave_sub;
+  logic             full_beat;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      winner_sub[i] = 1'b0;
+      for (int w = 0; w < SLOTS; w++) begin
+        winner_sub[i] = winner_sub[i] | (win[w] & same[w][i]);
+      end
+    end
+    select0   = first & winner_sub;
+    select1   = win & pair;
+    full_beat = |select1;
+    take      = credit_ok & (|ready);
+    leave     = {SLOTS{take}} & (select0 | select1);
+    for (int s = 0; s < 4; s++) begin
+      leave_sub[s] = 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        leave_sub[s] = leave_sub[s] | (select0[i] & (slot_sub[i] == s[1:0]));
+      end
+      leave_sub[s] = leave_sub[s] & take;
+    end
+  end
+
+  // slots for the arriving blocks
+  logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0] free_first;
+  logic [SLOTS-1:0] free_second;
+  logic             free_one;
+  logic             free_two;
+  logic [1:0]       accept;
+  logic [SLOTS-1:0] write0;
+  logic [SLOTS-1:0] write1;
+  logic [SLOTS-1:0] write;
+  logic [2:0]       arrival_rank0;
+  logic [2:0]       arrival_rank1;
+  logic [2:0]       arrival_base;
+
+  always_comb begin
+    free = ~slot_valid | leave;
+    for (int i = 0; i < SLOTS; i++) begin
+      logic below_one;
+      logic below_two;
+      below_one = 1'b0;
+      below_two = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        below_two = below_two | (below_one & free[j]);
+        below_one = below_one | free[j];
+      end
+      free_first[i]  = free[i] & ~below_one;
+      free_second[i] = free[i] & below_one & ~below_two;
+    end
+    free_one = |free_first;
+    free_two = |free_second;
+
+    accept[0] = in_keep[0] & free_one;
+    accept[1] = in_keep[1] & (in_keep[0] ? free_two : free_one);
+    write0    = free_first & {SLOTS{accept[0]}};
+    write1    = (in_keep[0] ? free_second : free_first) & {SLOTS{accept[1]}};
+    write     = write0 | write1;
+
+    drop_count = {in_keep[0] & in_keep[1] & ~free_one,
+                  (in_keep[0] & ~accept[0]) ^ (in_keep[1] & ~accept[1])};
+
+    arrival_base  = sub_count[in_sub];
+    if (leave_sub[in_sub]) begin
+      arrival_base = arrival_base - (full_beat ? 3'd2 : 3'd1);
+    end
+    arrival_rank0 = arrival_base;
+    arrival_rank1 = arrival_base + {2'd0, accept[0]};
+  end
+
+  // slot update
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      slot_valid <= '0;
+      sub_count  <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~leave) | write;
+      for (int s = 0; s < 4; s++) begin
+        logic [2:0] count;
+        count = sub_count[s];
+        if (leave_sub[s]) begin
+          count = count - (full_beat ? 3'd2 : 3'd1);
+        end
+        if (in_sub == s[1:0]) begin
+          count = count + {2'd0, accept[0]} + {2'd0, accept[1]};
+        end
+        sub_count[s] <= count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [2:0] rank;
+      if (write[i]) begin
+        rank              = write1[i] ? arrival_rank1 : arrival_rank0;
+        slot_sub[i]       <= in_sub;
+        slot_wait[i]      <= 2'b00;
+        slot_start[i]     <= write1[i] ? in_start[1] : in_start[0];
+        slot_terminate[i] <= write1[i] ? in_terminate[1] : in_terminate[0];
+        slot_error[i]     <= write1[i] ? in_error[1] : in_error[0];
+      end else begin
+        rank = slot_rank[i];
+        if (leave_sub[slot_sub[i]]) begin
+          rank = rank - (full_beat ? 3'd2 : 3'd1);
+        end
+        slot_wait[i] <= {slot_wait[i][0], 1'b1};
+      end
+      slot_rank[i]   <= rank;
+      slot_first[i]  <= (rank == 3'd0);
+      slot_second[i] <= (rank == 3'd1);
+    end
+
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (i >= j) begin
+          same_q[i][j]  <= 1'b0;
+          older_q[i][j] <= 1'b0;
+        end else begin
+          if (write[i] && write[j]) begin
+            same_q[i][j] <= 1'b1;
+          end else if (write[j]) begin
+            same_q[i][j] <= (slot_sub[i] == in_sub);
+          end else if (write[i]) begin
+            same_q[i][j] <= (slot_sub[j] == in_sub);
+          end
+
+          if (write0[i] && write1[j]) begin
+            older_q[i][j] <= 1'b1;
+          end else if (write1[i] && write0[j]) begin
+            older_q[i][j] <= 1'b0;
+          end else if (write[j]) begin
+            older_q[i][j] <= 1'b1;
+          end else if (write[i]) begin
+            older_q[i][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // slot data, loaded only when written
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic         slot_clk;
+    logic [256:0] block_q;
+
+    gbx_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write[i]),
+      .test_enable(test_scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      block_q <= write1[i] ? in_data[513:257] : in_data[256:0];
+    end
+
+    assign slot_data[i] = block_q;
+  end
+
+  // beat register
+  logic [513:0] beat_next;
+
+  always_comb begin
+    beat_next = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      beat_next[256:0]   = beat_next[256:0] | ({257{select0[i]}} & slot_data[i]);
+      beat_next[513:257] = beat_next[513:257] | ({257{select1[i]}} & slot_data[i]);
+    end
+  end
+
+  logic beat_clk;
+
+  gbx_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(test_scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= beat_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 2'b00;
+    end else begin
+      beat_valid <= {2{take & link_up}} & {full_beat, 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_sub          <= '0;
+    beat_start        <= |(select0 & slot_start);
+    beat_terminate[0] <= |(select0 & slot_terminate);
+    beat_terminate[1] <= |(select1 & slot_terminate);
+    beat_error[0]     <= |(select0 & slot_error);
+    beat_error[1]     <= |(select1 & slot_error);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (select0[i]) begin
+        beat_sub <= slot_sub[i];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,422 @@
+module gbx_tx_egress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_scan_en,
+  input  logic         wbr_hold_out,
+  input  logic         flush,
+  input  logic         start,
+  input  logic         running,
+  input  logic [1:0]   breakout,
+  input  logic         read_issue,
+  input  logic [1:0]   read_sub,
+  input  logic [517:0] bank_beat,
+  output logic [3:0]   room,
+  output logic [1:0]   calendar,
+  input  logic [17:0]  spacing,
+  input  logic [17:0]  last_gap,
+  input  logic [4:0]   last_lane,
+  output logic [513:0] lane_tx_data,
+  output logic [1:0]   lane_tx_valid,
+  output logic [1:0]   lane_tx_sub,
+  output logic [1:0]   lane_tx_marker,
+  output logic [9:0]   lane_tx_marker_num,
+  input  logic         lane_tx_ready,
+  output logic         sts_tx_underrun
+);
+
+  localparam logic [256:0] IDLE_BLOCK  = {248'd0, 8'h1e, 1'b0};
+  localparam logic [256:0] ERROR_BLOCK = {248'd0, 8'hfe, 1'b0};
+  localparam logic [8:0]   ERROR_CODE  = {8'hfe, 1'b0};
+
+  typedef enum logic [2:0] {
+    P_MARK,
+    P_LEFT,
+    P_FIRST,
+    P_SECOND,
+    P_UNDER,
+    P_IDLE,
+    P_ABSENT
+  } source_t;
+
+  // slot of a sub-port's ring: four for 1x400G, two each for 2x200G, one each for 4x100G
+  function automatic logic [1:0] slot_index(input logic [1:0] mode, input logic [1:0] sub,
+                                            input logic [1:0] pointer);
+    case (mode)
+      2'd1:    slot_index = {sub[0], pointer[0]};
+      2'd2:    slot_index = sub;
+      default: slot_index = pointer;
+    endcase
+  endfunction
+
+  logic [1:0] ring_mask;
+  logic [2:0] ring_depth;
+  logic [1:0] calendar_mask;
+
+  always_comb begin
+    case (breakout)
+      2'd1: begin
+        ring_mask     = 2'd1;
+        ring_depth    = 3'd2;
+        calendar_mask = 2'd1;
+      end
+      2'd2: begin
+        ring_mask     = 2'd0;
+        ring_depth    = 3'd1;
+        calendar_mask = 2'd3;
+      end
+      default: begin
+        ring_mask     = 2'd3;
+        ring_depth    = 3'd4;
+        calendar_mask = 2'd0;
+      end
+    endcase
+  end
+
+  logic advance;
+
+  assign advance = !wbr_hold_out && (start || (running && lane_tx_ready));
+
+  // beat slots
+  logic [517:0] slot_beat [4];
+  logic [3:0]   slot_full;
+  logic [1:0]   ring_head  [4];
+  logic [1:0]   ring_tail  [4];
+  logic [2:0]   ring_count [4];
+  logic         fill_valid;
+  logic [1:0]   fill_slot;
+  logic [1:0]   head_slot;
+  logic         consume;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      fill_valid <= 1'b0;
+      fill_slot  <= '0;
+    end else begin
+      fill_valid <= read_issue;
+      fill_slot  <= slot_index(breakout, read_sub, ring_tail[read_sub]);
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_slot
+    logic slot_clk;
+
+    gbx_clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (fill_valid && fill_slot == 2'(e)),
+      .test_enable(test_scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    logic [517:0] beat;
+
+    always_ff @(posedge slot_clk) begin
+      beat <= bank_beat;
+    end
+
+    assign slot_beat[e] = beat;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        slot_full[e] <= 1'b0;
+      end else if (fill_valid && fill_slot == 2'(e)) begin
+        slot_full[e] <= 1'b1;
+      end else if (consume && head_slot == 2'(e)) begin
+        slot_full[e] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_ring
+    logic issue_here;
+    logic consume_here;
+
+    assign issue_here   = read_issue && (read_sub == 2'(s));
+    assign consume_here = consume && (calendar == 2'(s));
+    assign room[s]      = (ring_count[s] < ring_depth);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        ring_head[s]  <= '0;
+        ring_tail[s]  <= '0;
+        ring_count[s] <= '0;
+      end else begin
+        if (issue_here) begin
+          ring_tail[s] <= (ring_tail[s] + 2'd1) & ring_mask;
+        end
+        if (consume_here) begin
+          ring_head[s] <= (ring_head[s] + 2'd1) & ring_mask;
+        end
+        ring_count[s] <= ring_count[s] + 3'(issue_here) - 3'(consume_here);
+      end
+    end
+  end
+
+  // sub-port of the next presented cycle
+  logic [513:0] head_data;
+  logic [1:0]   head_valid;
+  logic         head_eop;
+  logic         head_err;
+  logic         head_ready;
+  logic         head_half;
+
+  assign head_slot  = slot_index(breakout, calendar, ring_head[calendar]);
+  assign head_ready = slot_full[head_slot];
+  assign {head_err, head_eop, head_valid, head_data} = slot_beat[head_slot];
+  assign head_half  = (head_valid != 2'b11);
+
+  // per sub-port leftover block, marker count and packet state
+  logic [256:0] left_block [4];
+  logic [3:0]   left_valid;
+  logic [3:0]   left_eop;
+  logic [3:0]   left_err;
+  logic [3:0]   in_packet;
+  logic [17:0]  gap  [4];
+  logic [4:0]   lane [4];
+
+  logic [256:0] cur_left;
+  logic         cur_left_valid;
+  logic         cur_left_eop;
+  logic         cur_left_err;
+  logic         cur_in_packet;
+  logic [17:0]  cur_gap;
+  logic [4:0]   cur_lane;
+  logic         mark_first;
+  logic         mark_second;
+
+  assign cur_left       = left_block[calendar];
+  assign cur_left_valid = left_valid[calendar];
+  assign cur_left_eop   = left_eop[calendar];
+  assign cur_left_err   = left_err[calendar];
+  assign cur_in_packet  = in_packet[calendar];
+  assign cur_gap        = gap[calendar];
+  assign cur_lane       = lane[calendar];
+  assign mark_first     = (cur_gap == 18'd0);
+  assign mark_second    = (cur_gap == 18'd1);
+
+  // block positions
+  source_t source0;
+  source_t source1;
+
+  always_comb begin
+    if (mark_first) begin
+      source0 = P_MARK;
+    end else if (cur_left_valid) begin
+      source0 = P_LEFT;
+    end else if (head_ready) begin
+      source0 = P_FIRST;
+    end else if (cur_in_packet) begin
+      source0 = P_UNDER;
+    end else begin
+      source0 = P_IDLE;
+    end
+
+    // an underrun leaves position 1 empty so that one count covers the cycle
+    case (source0)
+      P_MARK: begin
+        if (cur_left_valid) begin
+          source1 = P_LEFT;
+        end else if (head_ready) begin
+          source1 = P_FIRST;
+        end else if (cur_in_packet) begin
+          source1 = P_UNDER;
+        end else begin
+          source1 = P_IDLE;
+        end
+      end
+      P_LEFT: begin
+        if (mark_second) begin
+          source1 = P_MARK;
+        end else if (head_ready) begin
+          source1 = P_FIRST;
+        end else if (!cur_left_eop) begin
+          source1 = P_UNDER;
+        end else begin
+          source1 = P_IDLE;
+        end
+      end
+      P_FIRST: begin
+        if (head_half) begin
+          source1 = P_ABSENT;
+        end else if (mark_second) begin
+          source1 = P_MARK;
+        end else begin
+          source1 = P_SECOND;
+        end
+      end
+      P_UNDER: begin
+        source1 = P_ABSENT;
+      end
+      default: begin
+        source1 = mark_second ? P_MARK : P_IDLE;
+      end
+    endcase
+  end
+
+  logic [256:0] first_block;
+  logic [256:0] second_block;
+  logic [256:0] left_out;
+  logic [256:0] block0;
+  logic [256:0] block1;
+
+  assign first_block  = head_err ? {head_data[256:9], ERROR_CODE} : head_data[256:0];
+  assign second_block = head_err ? {head_data[513:266], ERROR_CODE} : head_data[513:257];
+  assign left_out     = cur_left_err ? {cur_left[256:9], ERROR_CODE} : cur_left;
+
+  function automatic logic [256:0] pick(input source_t source, input logic [256:0] left,
+                                        input logic [256:0] first, input logic [256:0] second);
+    case (source)
+      P_LEFT:   pick = left;
+      P_FIRST:  pick = first;
+      P_SECOND: pick = second;
+      P_UNDER:  pick = ERROR_BLOCK;
+      P_IDLE:   pick = IDLE_BLOCK;
+      default:  pick = '0;
+    endcase
+  endfunction
+
+  assign block0 = pick(source0, left_out, first_block, second_block);
+  assign block1 = pick(source1, left_out, first_block, second_block);
+
+  // state after this cycle
+  logic        placed_first;
+  logic        placed_second;
+  logic        placed_left;
+  logic        marked;
+  logic        underrun;
+  logic [17:0] next_gap;
+  logic [4:0]  next_lane;
+  logic [17:0] lane_gap;
+  logic        new_left;
+  logic        next_in_packet;
+
+  assign placed_first  = (source0 == P_FIRST) || (source1 == P_FIRST);
+  assign placed_second = (source1 == P_SECOND);
+  assign placed_left   = (source0 == P_LEFT) || (source1 == P_LEFT);
+  assign marked        = (source0 == P_MARK) || (source1 == P_MARK);
+  assign underrun      = (source0 == P_UNDER) || (source1 == P_UNDER);
+  assign new_left      = placed_first && !head_half && !placed_second;
+  assign consume       = advance && placed_first;
+  assign lane_gap      = (cur_lane >= last_lane) ? last_gap : spacing;
+
+  always_comb begin
+    if (source0 == P_MARK) begin
+      next_gap = lane_gap - 18'd2;
+    end else if (source1 == P_MARK) begin
+      next_gap = lane_gap - 18'd1;
+    end else if (source1 == P_ABSENT) begin
+      next_gap = cur_gap - 18'd1;
+    end else begin
+      next_gap = cur_gap - 18'd2;
+    end
+    next_lane = (cur_lane >= last_lane) ? 5'd0 : cur_lane + 5'd1;
+
+    if (placed_second) begin
+      next_in_packet = !head_eop;
+    end else if (placed_first) begin
+      next_in_packet = !(head_half && head_eop);
+    end else if (placed_left) begin
+      next_in_packet = !cur_left_eop;
+    end else begin
+      next_in_packet = cur_in_packet;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    logic here;
+    logic left_clk;
+
+    assign here = advance && (calendar == 2'(s));
+
+    gbx_clock_gate u_left_gate (
+      .clk        (clk),
+      .enable     (here && new_left),
+      .test_enable(test_scan_en),
+      .gated_clk  (left_clk)
+    );
+
+    logic [256:0] block;
+
+    always_ff @(posedge left_clk) begin
+      block <= head_data[513:257];
+    end
+
+    assign left_block[s] = block;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        left_valid[s] <= 1'b0;
+        left_eop[s]   <= 1'b0;
+        left_err[s]   <= 1'b0;
+        in_packet[s]  <= 1'b0;
+        gap[s]        <= '0;
+        lane[s]       <= '0;
+      end else if (here) begin
+        if (new_left) begin
+          left_valid[s] <= 1'b1;
+          left_eop[s]   <= head_eop;
+          left_err[s]   <= head_err;
+        end else if (placed_left) begin
+          left_valid[s] <= 1'b0;
+        end
+        in_packet[s] <= next_in_packet;
+        gap[s]       <= next_gap;
+        if (marked) begin
+          lane[s] <= next_lane;
+        end
+      end else if (flush) begin
+        left_valid[s] <= 1'b0;
+        in_packet[s]  <= 1'b0;
+        gap[s]        <= '0;
+        lane[s]       <= '0;
+      end
+    end
+  end
+
+  // calendar
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      calendar <= '0;
+    end else if (advance) begin
+      calendar <= (calendar + 2'd1) & calendar_mask;
+    end else if (flush) begin
+      calendar <= '0;
+    end
+  end
+
+  // output registers
+  logic out_clk;
+
+  gbx_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (advance),
+    .test_enable(test_scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    lane_tx_data <= {block1, block0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_tx_valid      <= '0;
+      lane_tx_sub        <= '0;
+      lane_tx_marker     <= '0;
+      lane_tx_marker_num <= '0;
+      sts_tx_underrun    <= 1'b0;
+    end else if (!wbr_hold_out) begin
+      sts_tx_underrun <= advance && underrun;
+      if (advance) begin
+        lane_tx_valid      <= {source1 != P_ABSENT, 1'b1};
+        lane_tx_sub        <= calendar;
+        lane_tx_marker     <= {source1 == P_MARK, source0 == P_MARK};
+        lane_tx_marker_num <= {(source1 == P_MARK) ? cur_lane : 5'd0,
+                               (source0 == P_MARK) ? cur_lane : 5'd0};
+      end else if (!running) begin
+        lane_tx_valid  <= '0;
+        lane_tx_marker <= '0;
+      end
+    end
+  end
+
+endmodule
