@@ -49,7 +49,9 @@ Header      Bits [8:1]          Block
 A packet is a start block, any number of data blocks and a terminate block, so
 it has at least two blocks. An error block may replace any block of a packet.
 A beat carries 64 bytes, so a packet whose length field gives ``len`` bytes
-has exactly ``ceil(len / 64)`` beats on the fabric. Control codes not listed are treated
+has exactly ``ceil(len / 64)`` beats on the fabric. A half beat counts as a
+beat of 64 bytes in the length, so a source that sends half beats inside a
+packet states the length in that measure. Control codes not listed are treated
 as data on receive and are never sent.
 
 Alignment markers
@@ -130,7 +132,9 @@ Receive latency
 
 A block present on ``lane{p}_rx_data`` in cycle 0 is present on
 ``fab{p}_rx_data`` by cycle 7 at the latest, when a credit is available and
-no earlier beat of the port waits for one. Every block reaches the fabric
+no beat of the port is waiting, for a credit or for the fabric port. One beat
+leaves a cycle, so beats of several sub-ports that become complete together
+leave one after the other, and the later ones may exceed the bound. Every block reaches the fabric
 once, in order within its sub-port, with the sub-port it arrived with.
 
 Fabric transmit (into the block)
@@ -148,7 +152,7 @@ Port                           Dir    Width   Meaning
 ``fab{p}_tx_err``              in     1       the packet is in error from this beat on
 ``fab{p}_tx_len``              in     14      packet length in bytes, 0 when unknown;
                                               read on the first beat only
-``fab{p}_tx_rate``             in     2       source rate: 0 100G, 1 200G, 2 400G;
+``fab{p}_tx_rate``             in     2       source rate: 0 100G, 1 200G, 2 and 3 400G;
                                               read on the first beat only
 ``fab{p}_tx_credit``           out    1       one credit returned
 ``fab{p}_tx_credit_sub``       out    2       sub-port of the credit
@@ -163,7 +167,7 @@ its blocks replaced by error blocks.
 Credits
 -------
 
-At most one credit is returned per cycle for the port. When
+At most one credit is returned per cycle for the port. From the cycle after
 ``fab{p}_link_up`` rises, the block advertises the whole queue of every
 sub-port (Q credits each), one a cycle, sub-ports in turn. After that a credit
 is returned when the lane side frees a queue entry, except for entries that
@@ -185,9 +189,16 @@ Credit-to-beat latency                       a beat waiting for a credit is sent
 Delivery jitter                              beat k of a packet from a source of rate r arrives at
                                              most 2 beat intervals (1 / r cycles each) after
                                              ``t0 + (k - 1) / r``, where t0 is the first beat's
-                                             arrival, unless held by a lack of credit
-Source marker gaps                           included in the jitter above: at most 1 beat interval
-                                             per packet
+                                             arrival; a beat held by a lack of credit is sent
+                                             within the credit-to-beat latency of its credit, and
+                                             the fabric queues the source's later beats meanwhile,
+                                             so they keep their times
+Source marker gaps                           at most 1 beat interval per packet, in addition to
+                                             the jitter above
+Delivery rate                                beat k never arrives earlier than
+                                             ``t0 + (k - 3) / r``: a fabric that has queued part
+                                             of a packet does not deliver it faster than its
+                                             source rate
 ``lane{p}_tx_ready`` burstiness              over any window of n cycles, the count of cycles with
                                              ready high differs from ``0.735 * n`` by at most 2
 ==========================================  =======================================================
@@ -292,13 +303,13 @@ The overflow pool holds 256 beats for the four ports.
    completes.
 2. The first extra credit is returned only when the packet alone fills the Q
    entries of its sub-port. Each further extra credit is returned only after
-   the beat of the previous one has arrived, and none after the packet's last
-   beat has arrived, P at most. Beats that arrive while the queue is full go to
-   the pool.
+   the beat of the previous one has arrived and left the spill register for
+   the pool, and none after the packet's last beat has arrived, P at most.
+   Beats that arrive while the queue is full go to the pool.
 3. After release, each queue entry that the lane side frees takes the next
    pool beat of the segment, in order, ahead of later fabric beats of that
    sub-port. No credit is returned for those entries. This pays back the
-   extra credits.
+   extra credits. A pool entry is read only after it has been written.
 4. Fabric beats of any sub-port keep the queue's write port. The pool serves
    reads before writes and the four ports in turn, so each port has at least a
    quarter of the pool's cycles.
@@ -308,8 +319,8 @@ Configuration changes
 
 A breakout change reaches a port through ``CTRL.APPLY``. The port then lowers
 ``fab{p}_link_up``, stops returning credits, waits 32 cycles for beats in
-flight, discards its queues and any pool segment, changes its breakout, and
-finally advertises its new queues and raises ``fab{p}_link_up``. Blocks
+flight, discards its queues and any pool segment, changes its breakout, raises
+``fab{p}_link_up`` and then advertises its new queues. Blocks
 received and beats queued in that time are lost. A change of ``JITTER`` or
 ``MTU`` applies to packets whose first beat arrives after the change. A change
 of a marker period applies from the next marker position of each sub-port. A
@@ -338,8 +349,8 @@ Reset            A reset of this domain alone
                  at once. No lane or fabric port takes a transfer: blocks and beats are
                  ignored, ``lane{p}_tx_valid`` and ``fab{p}_rx_valid`` are 0 and no credit
                  is returned. After release the register file's current contents are
-                 applied, then each port advertises its queues and raises
-                 ``fab{p}_link_up``, within 200 cycles of the release. AHB stays usable
+                 applied, then each port raises ``fab{p}_link_up`` and advertises its
+                 queues, within 200 cycles of the release. AHB stays usable
                  and reads do not wait.
 ``rst_fab_n``    Resets the AHB slave and the register file to reset values. Traffic goes
                  on with the configuration last applied until software applies a new one.
@@ -595,11 +606,16 @@ Port                        Dir    Width   Meaning
 
 Every input and output of ``gbx_port`` other than clocks, reset and test
 controls is registered inside it, and these port registers are the wrapper
-cells.
+cells. The two exceptions are ``lane_tx_ready`` and ``pool_spill_ready``,
+which act in the cycle they are high and feed logic before a register, so
+they have no wrapper cell.
 
 The pool's segment is reserved by ``pool_rsv_req`` and ``pool_rsv_gnt``.
 Spill beats are written in order; the top stores them at the segment's next
-entry. Refill requests are answered in order on ``pool_refill_valid``, each
-within 8 cycles, and a port never has more requests outstanding than free
-places in its refill register. The top frees each entry when it has been read,
+entry. ``pool_spill_ready`` acts in its own cycle: a beat is taken in a cycle
+in which both ``pool_spill_valid`` and ``pool_spill_ready`` are high, so this
+input has no port register. Refill requests are answered in order on
+``pool_refill_valid``, within 8 cycles when the port has one request
+outstanding, and a port never has more requests outstanding than free places
+in its refill register. The top frees each entry when it has been read,
 and the rest of the segment at ``pool_spill_end`` or ``pool_clear``.
