@@ -1,0 +1,240 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: pin and area counts against the floorplan, timing budgets, clock and
+power plans, and the design's own hazards. Each finding below is a case that
+fails under the plan as it stood, with its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Testbench runs are named by their ``+test`` argument. One reading stopped
+after its fourth serious finding, so its remaining findings were not
+recorded.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A jumbo of unknown length from a 100G source enters an empty 1x400G
+       queue (S = 187, Q = 128). It uses the 128 advertised credits and is
+       held, nothing leaves the queue, and the spill rule returned credits
+       only as spilled beats drained, so beat 129 never gets a credit and the
+       sub-port stops.
+     - serious
+     - Extra credits bring beats Q+1 to S into the pool through the spill
+       register, and the credits of the entries that take refilled beats are
+       withheld to pay them back. The release of extra credits was revised
+       by N1.
+     - ``+test=pool`` (jumbo into an empty 1x400G queue),
+       ``+test=workload``, Murphi message model
+   * - R2
+     - The share had no allowance for jitter and was one beat short. A
+       same-rate 400G packet whose source skips its second cycle leaves an
+       idle inside the packet, a 100G to 400G packet of 200 beats gets its
+       last beat 1.4 cycles late, and a random ``ready`` spreads the egress
+       by several beats.
+     - serious
+     - S = max(1, ceil(L - (L - 1) r_in / r_out)) + J for every packet, with
+       J = 6 derived from the interface's bounds on marker gaps, delivery
+       jitter and ``ready``, and the MTU derived from the pool. The
+       testbench's fabric and PCS models keep to the bounds.
+     - ``+test=latency`` and ``+test=workload`` with jitter at the bounds
+       and no underrun, ``+test=breakouts`` with lengths at multiples of
+       four and at the MTU
+   * - R3
+     - Copy 0 at 2x200G refills two 100G-source jumbos at once while copies 1
+       and 2 refill 1x400G segments. Copy 0 gets a third of the pool, and its
+       second sub-port empties its 64 entries before that sub-port's refill
+       starts.
+     - serious
+     - A partition holds one segment at most. A second packet that needs the
+       pool waits as if the pool were full, so each partition's quarter of
+       the pool covers its one segment.
+     - ``+test=pool`` (contention case), Murphi allocator model
+   * - R4
+     - At 2x200G, sub-port 0 refills while the fabric sends 64 credited beats
+       for sub-port 1 back to back. With refill first on the bank's write
+       port, fabric beats that cannot be refused are lost.
+     - serious
+     - Fabric beats keep the write port. A refilled beat waits in a refill
+       register as deep as the pool read pipeline, and no read is requested
+       without room for it. The refill margin allows a burst of Q beats
+       (0.203 against 0.182).
+     - ``+test=pool`` (2x200G burst case)
+   * - R5
+     - At 4x100G a stripped marker leaves a lone block whose partner comes
+       about 5.4 cycles later, so waiting breaks the 7-cycle receive bound.
+       A flushed half beat sent on to a transmit port with one valid bit per
+       beat puts a stale block inside the packet.
+     - serious
+     - One valid bit per block on both fabric interfaces, stored with the
+       beat. The unpacker presents a half beat as one block. Receive beats
+       carry start, end and error.
+     - ``+test=latency`` (4x100G with markers), ``+test=markers``
+       (half beats inside packets on transmit)
+   * - R6
+     - ``rst_port_n`` pulses while the fabric holds 40 transmit credits. The
+       block then advertises 128 more, so the fabric counts 168 credits
+       against 128 entries. Receive credits held by the block are lost and
+       the receive path stops.
+     - serious
+     - ``fab_link_up`` is low in reset and until the port has drained. While
+       it is low the fabric holds no transmit credit and the block ignores
+       ``fab_rx_credit``. When it rises the fabric re-sends its receive
+       credits.
+     - ``+test=resets`` (mid-traffic with credits outstanding both ways, a
+       credit in the first cycle after the rise)
+   * - R7
+     - At power-on both resets are released without an AHB write. The plan
+       kept the applied configuration through either reset, so breakout,
+       calendar, ``lane_tx_sub`` and the credit advertisement are unknown.
+     - serious
+     - ``rst_port_n`` loads the register file's reset values into the
+       applied configuration, and the ports stay in reset until the register
+       file has been copied. ``rst_fab_n`` alone leaves the applied
+       configuration running.
+     - four-state reset simulation, ``+test=resets``, ``+test=registers``
+   * - R8
+     - An upright 256x256 pool macro is 84 um tall in a strip of about 90 um
+       and blocks M1 to M4. Placed in a row across the strip it cuts the
+       horizontal buses, which need more tracks than M6 offers over it, and
+       it covers the north pins of copies 1 and 2.
+     - serious
+     - The macros stand together near the middle of the strip over the
+       channel between copies 1 and 2, so the horizontal buses end at the
+       pool instead of crossing it, and the macros stand clear of the
+       partitions' north edges. The first fix, turning the macros, was
+       withdrawn by N5.
+     - top floorplan check (no partition pin under a macro, macro
+       orientation)
+   * - M1
+     - Four bits a block cannot number the 20 PCS lanes of 100G.
+     - minor
+     - ``lane_tx_marker_num`` has five bits a block.
+     - ``+test=markers`` at 4x100G
+   * - M2
+     - The fabric's credit-to-beat latency had no bound, so the time for the
+       first fabric beat after the segment came out of the refill margin
+       without limit.
+     - minor
+     - The interface bounds it at 16 cycles. The specification keeps it out
+       of the refill chain (credits of entries beyond the segment return
+       without waiting for the refill) and charges it to the bank, 169 to
+       173 cycles against 18.
+     - ``+test=pool`` with the fabric model at its latency bound
+   * - M3
+     - The peak-load run cannot hold 73.5% of cycles on transmit while pool
+       segments are live, so its activity for power was undefined.
+     - minor
+     - The run's traffic mix is stated, and it reports
+       ``FIGURE tx_fill_pct`` and ``FIGURE rx_fill_pct`` with the power.
+     - ``+test=workload``
+   * - M4
+     - Four copies 125 um wide and three channels take 524 um, more than the
+       520 um outline, and 125 by 110 um gives 51% utilization.
+     - minor
+     - Outline about 530 by 212 um, partition about 125 by 108 um (52%).
+     - top floorplan check (outline, utilization)
+   * - M5
+     - With the bank row at mid-height the south band, which holds the
+       receive path and the transmit output stages, reaches about 62% local
+       density.
+     - minor
+     - The row lies north of centre, with bands of about 43 um south and
+       26 um north.
+     - partition placement density map
+   * - M6
+     - Chains made of wrapper cells alone cannot be balanced within one
+       register when the core is excluded.
+     - minor
+     - Each chain holds one eighth of the wrapper cells first and then its
+       core segment, which WS_EXTEST leaves out.
+     - chain flush simulation in WS_INTEST and WS_EXTEST, ``+test=wrapper``
+   * - M7
+     - The top's power was estimated at 15 mW for 18,000 cells, far below
+       its share of a 1.0625 GHz design with three pool macros.
+     - minor
+     - 65 to 90 mW for the top, about 400 mW for the block, and the grid
+       sized for it.
+     - IR drop runs at both levels
+   * - M8
+     - The receive bus was planned over the bank on M5 and M6, but M6 runs
+       horizontally and cannot carry a north-south bus.
+     - minor
+     - The receive bus crosses the bank on M5.
+     - partition routing at sign-off
+   * - M9
+     - The platform's DONT_USE list bars ``SDF*`` and ``ICG*``, so scan flops
+       and clock gates would never be inserted.
+     - minor
+     - The flow lifts the two patterns for scan insertion and clock gating.
+     - chain flush simulation (scan flops present in every chain)
+
+Review of the revised plan
+==========================
+
+The changes made for the findings above were reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A packet of unknown length is reserved a segment for the MTU (P = 59)
+       and returns its extra credits as the spill register frees, then ends
+       after a few spilled beats. The fabric keeps the unused extra credits,
+       which no bank entry backs and no refill pays back.
+     - serious
+     - The first extra credit only when the packet alone fills all Q entries
+       of its queue, each further one only after the previous one's beat has
+       arrived and left the spill register, none after the packet's end, and
+       P at most. At most one extra credit is outstanding, and the packet's
+       own next beat spends it.
+     - ``+test=pool`` (short packet of unknown length), Murphi message model
+   * - N2
+     - A pool entry held data, end and error but not the block valid bits,
+       so a half beat spilled from a jumbo came back as a full beat with a
+       false block.
+     - serious
+     - The pool entry carries the two valid bits in place of length and
+       source rate, which a spilled beat never needs because it is never a
+       first beat (518-bit beat).
+     - ``+test=pool`` (half beat inside a spilled jumbo)
+   * - N3
+     - Changing the breakout on a live link leaves the fabric counting credits
+       for the old sub-ports and the new sub-ports without credits.
+     - serious
+     - On a breakout change the port lowers ``fab_link_up``, stops credits,
+       waits 32 cycles for beats in flight, clears its queues and segment,
+       takes the new breakout, raises ``fab_link_up`` and advertises the new
+       queues.
+     - ``+test=reconfig``
+   * - N4
+     - Scan capture was timed in no mode. With ``test_mode`` high and
+       ``test_scan_en`` low every register is clocked by ``tck`` through the
+       clock multiplexers, and hold on these paths was never checked.
+     - serious
+     - A capture scenario in the constraints of both levels.
+     - capture-mode timing
+   * - N5
+     - The pool macros turned R90 cannot be built, because the FinFET
+       process cannot turn transistors by 90 degrees.
+     - serious
+     - Macros upright only (R0 or MY). The three pool macros stand side by
+       side near the middle of the strip and the strip was replanned around
+       them.
+     - top floorplan check (macro orientation)

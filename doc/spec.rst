@@ -1,0 +1,1019 @@
+========================
+quoich-gbx specification
+========================
+
+quoich-gbx is the cut-through speed-mismatch gearbox between four 400G
+Ethernet ports and the switch fabric of a 51.2 Tb/s switch, which holds 32
+of them. Each port runs as 1x400G, 2x200G or 4x100G. On the lane side a port
+moves two 257-bit blocks per cycle each way, and on the fabric side one
+514-bit beat per cycle each way. The block is built in ASAP7 at 1.0625 GHz
+with OpenROAD-flow-scripts.
+
+What is seen at the ports and registers is defined in the interface
+specification. This document describes how the block is built: its units
+and pipeline, memories, transmit buffering, clocks and test, floorplan and
+power grid. The main sizes and margins are derived here.
+
+Design
+======
+
+The block has two levels. The port partition is hardened once and placed
+four times. The top holds what the four ports share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``gbx_port``
+     - ``u_port0`` to ``u_port3``, one layout, orientation R0
+     - receive path, transmit path with the staging bank of nine
+       ``fakeregfile_128x64``, wrapper, bank MBIST, clock multiplexer,
+       port registers (24,000 cells planned)
+   * - ``gbx_top``
+     - one
+     - overflow pool of two ``fakeram7_256x256`` and one ``fakeram7_256x32``
+       with its allocator, pool MBIST, AHB-Lite slave and register file,
+       configuration and status crossings, counters, reset synchronizer and
+       distribution, test controller, scan clock multiplexers
+       (18,000 cells planned)
+
+Cell counts are estimates until the first synthesis. The compaction window
+depth ``COMPACT_BLOCKS`` is the parameter that moves the partition's size
+most (6 planned, 4 to 7 accepted). Its default is set after the first
+synthesis.
+
+Data flow
+---------
+
+In the receive direction, each port takes two blocks a cycle from the PCS
+with a valid bit for each and the sub-port of the cycle. Alignment markers
+and idles are removed, and the remaining blocks of each sub-port are paired,
+oldest first, into beats in a small compaction window. A beat leaves for the
+fabric against a fabric credit. A block that would miss the receive latency
+bound waiting for a partner leaves alone as a half beat, so half beats are
+normal traffic on both fabric interfaces.
+
+In the transmit direction, each port takes one beat a cycle from the fabric
+with a valid bit for each block and a 21-bit sideband. The beat is written to
+its sub-port's queue in the staging bank. The head packet of a sub-port is
+held until its share has arrived and is then released. The unpacker reads the
+bank, splits each beat into two block positions, fills positions with idles
+when the sub-port has nothing to send, and opens marker slots at the egress
+period. The lane side takes the presented cycle when ``lane_tx_ready`` is
+high, and the sub-port of each cycle follows the breakout's calendar.
+
+A packet whose share exceeds its queue borrows a segment of the overflow pool
+in the top. Its surplus beats are spilled to the pool before release and
+refilled into the bank after release.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``gbx_rx``
+     - receive path: ``gbx_rx_input`` (input register), ``gbx_rx_strip``
+       (marker and idle stripper), ``gbx_rx_window`` (compaction window),
+       ``gbx_rx_credit`` (receive credit counter), ``gbx_rx_output`` (output
+       register)
+   * - ``gbx_tx``
+     - transmit path: ``gbx_tx_input`` (input register), ``gbx_tx_buffer``
+       (nine-macro bank, queues, prebuffer control), ``gbx_tx_share`` (share
+       S), ``gbx_tx_pool`` (pool client with the spill and refill registers),
+       ``gbx_tx_credit`` (credit return), ``gbx_tx_link`` (link sequencer),
+       ``gbx_tx_egress`` (beat ring, block positions, idle fill, marker slots,
+       calendar, output register), ``gbx_tx_marker`` (marker spacing of the
+       breakout)
+   * - ``gbx_wrapper``
+     - wrapper instruction register, bypass register, MBIST data register,
+       scan chain multiplexers with their anchors and bypass registers
+   * - ``gbx_port_mbist``
+     - March C- over the nine bank macros
+   * - ``gbx_port``
+     - clock multiplexer, port registers for ``cfg_*`` and the reset,
+       instances of the above
+   * - ``gbx_pool``
+     - pool macros, segment table, free map, spill merge, refill bus
+   * - ``gbx_ahb``, ``gbx_cfg``, ``gbx_sts``
+     - AHB-Lite slave and register file, configuration crossing into
+       ``clk_port``, counters and their copy into ``clk_fab``
+   * - ``gbx_test``
+     - the top's test register, MBIST start and result crossings
+   * - ``gbx_top``
+     - clock multiplexers, reset synchronizer and distribution, scan chain
+       ends, instances of the above
+
+Every input and output of ``gbx_port`` other than clocks, reset and test
+controls passes through exactly one register next to its pin. These port
+registers are the wrapper boundary cells. Wide data registers have no reset
+and load only with valid data behind a clock gate. Control registers use a
+synchronous active-low reset, because the scan flops of the kit have no
+asynchronous reset.
+
+Receive pipeline
+----------------
+
+The receive latency bound is 7 cycles from the lane pins to the fabric pins
+(interface specification, section Receive latency). Cycle 0 is the cycle in
+which the block is on ``lane_rx_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - input register
+     - Lane pins are captured, block data behind one clock gate per block.
+   * - 2
+     - stripper register
+     - Marker and idle blocks and blocks of sub-ports outside the breakout
+       lose their keep bit. Markers are counted, and start, terminate and
+       error are decoded.
+   * - 3
+     - window slot
+     - Each kept block is written to a free slot with its sub-port and its
+       rank within the sub-port.
+   * - 4
+     - beat register
+     - The oldest complete beat is chosen and taken if a credit is
+       available.
+   * - 5
+     - output register
+     - The beat is on ``fab_rx_*``.
+
+A pair leaves in cycle 5. A lone block becomes ready after two cycles in its
+slot, so it leaves as a half beat in cycle 7 at the latest. A terminate
+block ends its beat and a start block begins one, so no beat spans two
+packets, and a lone terminate leaves at once. The window chooses among ready beats the one whose completing block arrived
+first, which keeps the interface's order rule between sub-ports.
+
+The window is sized for the worst case that loses no block while credits are
+available: at 4x100G each of the four sub-ports can hold one odd block while
+the next cycle brings two new blocks, so ``COMPACT_BLOCKS`` = 4 + 2 = 6.
+A slot that empties in a cycle takes a new block in the same cycle. A window
+of 4 or 5 slots, which is accepted if synthesis needs it, can drop a block
+when three or four sub-ports hold odd blocks at once.
+
+Transmit pipeline
+-----------------
+
+The transmit latency bound is 9 cycles from the cycle in which the release is
+due to the first block on the lane pins (interface specification, section
+Transmit latency). Cycle 0 is the cycle in which the beat that completes the
+share is on ``fab_tx_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - input register
+     - The beat is written to its queue at the end of the cycle, or pushed
+       into the spill register. When the arrival count reaches S or the end
+       arrives, the packet is released.
+   * - 2
+     - bank
+     - The released head entry is read when its beat ring has room, the
+       sub-port nearest in the calendar first.
+   * - 3
+     - bank read data
+     - Data is valid about 240 ps after the edge and is loaded into the
+       sub-port's beat ring.
+   * - 4
+     - beat ring
+     - Two block positions are filled, in order of priority, from a marker
+       slot, the block left over from the previous beat, the first and
+       second block of the beat, an error block on underrun, or an idle.
+       Error blocks replace the blocks of a beat with its error bit. The
+       output register loads when the lane side takes the cycle.
+   * - 5
+     - output register
+     - The blocks are on ``lane_tx_*``.
+
+Five stages leave four cycles of the bound, of which the calendar takes up to
+three at 4x100G and one at 2x200G, so the first block is presented by cycle 8
+at the latest. The share of a packet from a slower source is computed over
+two register stages after its first beat. Every share is at least 1 + J = 7
+beats, so the result is known before it can be met. The bound fixes the
+stage count, and the 514-bit path from the bank read through the beat ring
+and the block positions to the south pins cannot gain a stage. The macro's
+clock-to-output is 218 ps in its typical view, plus the 10% derate for a
+typical-only view, so about 240 ps (an estimate), and it is followed only by
+the ring register.
+
+The beat ring holds four beats at 1x400G, two for each sub-port at 2x200G
+and one for each sub-port at 4x100G. The bank is read ahead into the ring
+as far as it has room, and a block left over when a marker slot takes a
+position waits in a one-block register of its sub-port.
+
+Memories
+========
+
+Staging bank
+------------
+
+Each partition has nine ``fakeregfile_128x64`` (one write port and one read
+port, 8.36 by 33.6 um). They are written and read together as one bank of 128
+entries of 576 bits. Macro m holds bits [64m+63:64m]. A read at the same edge
+as a write of the same entry returns the old data, so a beat is read one edge
+after it was written at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - [513:0]
+     - two blocks, block 0 in [256:0]
+   * - [515:514]
+     - block valid bits (``2'b01`` half beat, ``2'b11`` full beat)
+   * - [516]
+     - end of packet
+   * - [517]
+     - error, from the beat's error bit
+   * - [575:518]
+     - not used, written as zero
+
+The bank is split into circular queues, one per sub-port: 128 entries at
+1x400G, 64 each at 2x200G and 32 each at 4x100G. The share is computed from
+the first beat's length and rate in the input register stage, so neither is
+stored. The queues are wiped at every breakout change, so the split needs no
+migration.
+
+Overflow pool
+-------------
+
+The pool in the top has 256 entries. Each entry spreads over the three macros
+at one address: bits [255:0] in the first ``fakeram7_256x256``, [511:256] in
+the second, and the rest in the ``fakeram7_256x32``. The macros are single
+port, so the pool makes one access a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - [513:0]
+     - two blocks
+   * - [515:514]
+     - block valid bits
+   * - [516]
+     - end of packet
+   * - [517]
+     - error
+   * - [525:518]
+     - address of the segment's next entry
+   * - [543:526]
+     - not used
+
+A spilled beat is never a packet's first beat, because the first Q beats of a
+packet always go to the bank. Start, length and source rate therefore need
+no room, and the two block valid bits fit, so a spilled half beat comes back
+as a half beat. The data beat is 518 bits, matching ``pool_spill_data`` and
+``pool_refill_data``. The 8-bit link chains a segment's entries, so a segment
+needs no contiguous range and each entry is freed as soon as it has been
+read. A free map of 256 bits gives the lowest free entry for each write.
+
+Transmit buffering
+==================
+
+Rates
+-----
+
+A beat carries 64 bytes (two blocks of 256 payload bits). A sub-port of rate
+R therefore fills R / (512 bits x 1.0625 GHz) of the cycles with beats:
+
+======  ==================  =========================
+Rate    Beats per cycle     Cycles per beat
+======  ==================  =========================
+100G    0.1838 (18.4%)      5.44
+200G    0.3676 (36.8%)      2.72
+400G    0.7353 (73.5%)      1.36
+======  ==================  =========================
+
+The rates are in the ratio 1:2:4, so every ratio of a source rate r_in to a
+sub-port rate r_out is a power of two and the share is computed with shifts.
+
+Share
+-----
+
+A packet of L beats arrives at r_in from its first beat at cycle 0, so beat k
+arrives at (k - 1) / r_in. Released when S beats have arrived, at
+(S - 1) / r_in, it leaves at r_out and needs beat k at
+(S - 1) / r_in + (k - 1) / r_out. It never waits for a beat when, for every
+k up to L,
+
+   (k - 1) / r_in <= (S - 1) / r_in + (k - 1) / r_out,
+   that is   S >= k - (k - 1) r_in / r_out.
+
+For r_in < r_out the right side grows with k and is largest at k = L. For
+r_in >= r_out it is at most 1. Adding the allowance J for the deviations
+that the interface bounds gives
+
+   S = max(1, ceil(L - (L - 1) r_in / r_out)) + J
+
+With n = log2(r_out / r_in) > 0 this is S = L - ((L - 1) >> n) + J, and
+S = 1 + J otherwise. L is ceil(len / 64), or the MTU when the length is
+unknown (``len`` = 0). The head packet of a sub-port is released when S of
+its beats have arrived or its last beat has arrived, so S larger than L
+costs nothing.
+
+Allowance J
+-----------
+
+J is derived from the bounds in the interface specification, section Bounds
+on the fabric. Each deviation is expressed in beats of the share, because a
+release that comes one source beat later leaves one more beat in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Deviation
+     - Beats
+     - Reason
+   * - source marker gaps
+     - 1
+     - one beat interval per packet at most
+   * - fabric delivery jitter
+     - 2
+     - a beat arrives at most two source beat intervals late
+   * - burstiness of ``lane_tx_ready``
+     - 2
+     - the egress runs at most two beats ahead of 73.5% of cycles
+   * - rounding to whole cycles
+     - 1
+     - arrival and release fall on clock edges, and the ceiling above
+   * - J
+     - 6
+     - ``JITTER`` register reset value
+
+The interface specification counts the marker gap inside the delivery jitter
+bound, so this sum holds one beat more than the bounds need. The derivation
+also takes the first beat as the reference and relies on no later beat
+arriving before its nominal time, which holds for a cut-through source. A
+lack of credit only delays arrivals before release, which delays the release
+and leaves more in hand.
+
+MTU and pool size
+-----------------
+
+The MTU is 15,360 bytes, 240 beats at 64 bytes a beat (``MTU`` register,
+reset 240). At the MTU the share and the pool segment P = S - Q are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 12 12 22
+
+   * - Sub-port (Q)
+     - Source
+     - L - ((L - 1) >> n)
+     - S
+     - P
+     - Pool use of four ports
+   * - 1x400G (128)
+     - 100G
+     - 240 - 59 = 181
+     - 187
+     - 59
+     - 236 of 256
+   * - 1x400G (128)
+     - 200G
+     - 240 - 119 = 121
+     - 127
+     - 0
+     -
+   * - 2x200G (64)
+     - 100G
+     - 240 - 119 = 121
+     - 127
+     - 63
+     - 252 of 256
+   * - any
+     - same or faster
+     - 1
+     - 7
+     - 0
+     -
+
+A partition holds at most one segment, so the pool needs 4P entries at most.
+The largest L for which four segments fit is 247 beats at 1x400G
+(P = 64) and 243 beats at 2x200G (P = 64). The MTU of 240 beats keeps every
+combination of breakouts inside the pool, so with the reset MTU a
+reservation never waits for space, only for its partition's previous
+segment. An MTU set above 243 beats remains safe but may make a reservation
+wait for space. A known length needs the pool from L = 163 beats (10,432
+bytes) at 1x400G from 100G and from L = 116 beats (7,424 bytes) at 2x200G from
+100G. A 4x100G port never uses the pool.
+
+Credits and extra credits
+-------------------------
+
+The fabric sends a beat for sub-port s only against a credit for s. When
+``fab_link_up`` rises the link sequencer advertises Q credits for each
+sub-port, one a cycle, sub-ports in turn, so the advertisement takes 128
+cycles in every breakout. Afterwards each bank entry that the egress frees
+owes a credit, except an entry reserved for a refilled beat. Owed credits are
+returned one a cycle, sub-ports in turn.
+
+When a packet's first beat arrives with S > Q, the partition requests a
+segment of P entries (``pool_rsv_req``, ``pool_rsv_len``). The packet keeps
+using ordinary credits while the request waits. Once granted, extra credits
+bring beats Q+1 to S in by the following rules:
+
+1. The first extra credit is returned only when this packet alone occupies
+   all Q entries of its sub-port's queue.
+2. Each further extra credit is returned only when the beat of the previous
+   one has arrived and the spill register is empty again.
+3. No extra credit is returned after the packet's last beat has arrived, and
+   P at most.
+4. A beat of that sub-port that arrives while its queue is full goes to the
+   one-beat spill register and from there to the pool.
+
+At most one extra credit is outstanding, and it is always spent by a beat of
+the same packet, so a packet of unknown length that turns out shorter than
+the MTU leaves the fabric with no credit the bank cannot back. When such a
+packet ends, ``pool_spill_end`` frees the entries not written, and only the
+spilled beats are refilled.
+
+With the credit-to-beat latency at its bound of 16 cycles, spilled beats
+arrive about one every 19 cycles, and more slowly while the pool is busy with
+refill reads, so slower than a 100G source. The release then
+comes later than the share needs, and the fabric holds the difference.
+
+Pool rules
+----------
+
+1. A partition holds at most one segment. A reservation is granted when the
+   partition holds none and the pool has P entries not yet reserved. A packet
+   that holds a reservation always completes, so the pool cannot deadlock.
+2. The pool serves refill reads before spill writes. Reads take the four
+   ports in turn and writes the two sides in turn, so a port that keeps a read request pending gets at least
+   a quarter of the pool's cycles.
+3. After release the egress reads the bank queue. Each entry it frees while
+   spilled beats remain unassigned is reserved for the next refilled beat,
+   in order, and its credit is withheld. This pays back the extra credits.
+   Entries freed after that return their credits without waiting for the
+   refill.
+4. A refill read is requested only for an entry that has been written and
+   only while the refill register has room for every read in flight.
+5. Fabric beats of any sub-port keep the bank's write port. A refilled beat
+   waits in the refill register, which is as deep as the pool read pipeline.
+6. The spill registers of ports 0 and 1 are merged into one register west of
+   the pool, and those of ports 2 and 3 into one east of it. Refilled beats
+   leave on one bus for all ports with a valid bit for each port.
+
+Refill rate and margin
+----------------------
+
+The refill must keep pace with an egress that leaves at r_out, of which P of
+S beats come from the pool, so on average it needs r_out x P / S:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - Case at the MTU
+     - Needed
+     - Available
+     - Margin
+   * - 1x400G, 100G source
+     - 0.7353 x 59 / 187 = 0.232
+     - 0.25
+     - 8%
+   * - 2x200G, 100G source
+     - 0.3676 x 63 / 127 = 0.182
+     - 0.25 x (343 - 64) / 343 = 0.203
+     - 11%
+
+At 2x200G a burst of up to Q = 64 fabric beats for the other sub-port may
+hold the write port while the refill runs, so 64 of the 343 cycles of the
+window are counted as lost.
+
+The margin is checked in cycles, because the latencies come out of it. The
+window runs from the egress freeing the first entry to the egress reading
+the last pool beat, (S - 1) / r_out cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item (cycles)
+     - 1x400G
+     - 2x200G
+   * - window (S - 1) / r_out
+     - 186 / 0.7353 = 253.0
+     - 126 / 0.3676 = 342.7
+   * - ``lane_tx_ready`` burst, egress ahead by 2 taken cycles
+     - -2.7
+     - -2.7
+   * - pool service, one read in four cycles, 4P
+     - -236
+     - -252
+   * - write port held by the other sub-port's burst
+     - 0
+     - -64
+   * - request path (partition output register, pool input)
+     - -2
+     - -2
+   * - read answer (address register, macro, refill data register,
+       partition input register)
+     - -4
+     - -4
+   * - refill register, bank write, read of the refilled entry
+     - -3
+     - -3
+   * - left
+     - 5.3
+     - 14.9
+
+The fabric's credit-to-beat latency is kept out of this chain. Entries freed
+after the segment's entries have been assigned owe their credits at once
+and are written by fabric beats out of order with the refill, so no fabric
+beat waits for the refill to finish. Charged to the chain, the latency
+(return register, 16 cycles, input register) would leave 5.3 - 18 = -12.7
+cycles at 1x400G. It is charged to the bank instead: a freed entry is read
+again Q - 1 beats later, after 127 / 0.7353 = 173 cycles at 1x400G,
+63 / 0.3676 = 171 at 2x200G and 31 / 0.1838 = 169 at 4x100G, against 18.
+
+At 1x400G the sub-port's own fabric beats also use the write port. They come
+only against credits of entries freed beyond the segment, so they take at
+most the egress rate, 0.735 of the cycles, and up to seven in a row within the
+bound on ``ready``. When the release came late because the credit loop slowed
+the spilled beats, the fabric holds a backlog and spends each such credit at
+once. That leaves the refill 0.265 of the write cycles against the 0.25 it
+needs, with a refill register of four places to bridge the runs, and a run of
+seven writes over the last refilled beat alone would take the 5.3 cycles
+left. While the port holds a pool segment, it therefore returns credits no
+more often than every other cycle. Fabric beats then take at most half of
+the write cycles and a refilled beat waits one cycle at most. The credits
+held back are returned once the refill has ended, well inside the bank's
+margin of 173 cycles.
+
+Breakout change
+---------------
+
+An applied configuration that changes a port's breakout, and a reset of
+``rst_port_n``, run the same sequence in the port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - ``fab_link_up`` falls. Credits stop, ``fab_rx_credit`` is ignored and
+       the lane side sees no valid block.
+   * - 2
+     - The port waits 32 cycles, twice the fabric's credit-to-beat bound, so
+       every beat sent before the fall has arrived and been discarded.
+   * - 3
+     - The queues, the receive window and any pool segment are discarded.
+       The top frees the segment's entries on ``pool_clear``.
+   * - 4
+     - The new breakout is taken.
+   * - 5
+     - ``fab_link_up`` rises, and the new queues are advertised from the
+       next cycle, 128 credits in 128 cycles. The calendar starts at
+       sub-port 0.
+
+The fabric holds no credit while ``fab_link_up`` is low and re-sends its
+receive credits when it rises. ``fab_link_up`` rises before the
+advertisement, because a credit seen while it is low would be discarded by
+the fabric. A change takes about 1 + 32 + 1 + 128 = 162 cycles.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Clock
+     - Frequency
+     - Drives
+   * - ``clk_port``
+     - 1.0625 GHz (0.9412 ns), the 106.25 Gb/s lane rate divided by 100
+     - datapath, bank, pool and allocator, counters, MBIST engines
+   * - ``clk_fab``
+     - 500 MHz (2 ns)
+     - AHB-Lite slave and register file
+   * - ``tck``
+     - 100 MHz (10 ns)
+     - wrapper and test registers, and every scan register while
+       ``test_mode`` is high
+
+The three clocks are asynchronous to each other. Each crossing is a
+synchronizer behind ``gbx_sync`` or a handshake. Configuration crosses from
+``clk_fab`` to ``clk_port`` by a request and acknowledge handshake that copies
+every configuration register into held registers, and each port takes the
+applied values in the same cycle. Counters cross back one port at a time by
+the same kind of handshake, so an AHB read sees a copy at most 64 ``clk_fab``
+cycles old. ``gbx_port`` and the top each have a clock multiplexer at their
+clock root that passes ``tck`` while ``test_mode`` is high.
+
+The port budgets of the top are against the mean clock arrival at the port
+registers: lane 330 ps, fabric 520 ps, AHB 900 ps of external delay. The
+partition's own budgets follow from them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 20 36
+
+   * - Partition ports
+     - External delay
+     - Left in the partition
+     - Basis
+   * - ``lane_*`` (south)
+     - 370 ps
+     - 543 ps
+     - 330 ps at the block pins plus 40 ps for the top's south band
+   * - ``fab_*`` (north)
+     - 640 ps
+     - 273 ps
+     - 520 ps plus 120 ps for about 100 um across the strip
+   * - ``pool_*``, ``cfg_*``, ``sts_*``
+     - 600 ps
+     - 313 ps
+     - register to register with the top in one cycle
+
+"Left in the partition" is 941 ps less 28 ps of setup uncertainty and the
+external delay. It covers the wire from the pin to the port register and
+that register's setup or clock-to-output, so port registers sit at the pin
+edge.
+
+Resets
+------
+
+The effect seen at the ports of a reset of each domain alone is given in the
+interface specification, section Clocks and resets. It is built as follows.
+
+``rst_port_n`` is synchronized in the top (``gbx_reset_sync``, asserted at
+once, released after two edges), registered, and held asserted towards the
+ports until the configuration crossing has made its first copy of the
+register file after the release. The top then distributes one registered
+synchronous reset to each port, and ``gbx_port`` registers it once more. In
+the port the link sequencer runs steps 2 to 5 of the breakout change. The
+release reaches ``fab_link_up`` in about 2 + 1 + 12 + 2 + 32 + 1 = 50 cycles
+(the copy takes about 12 ``clk_port`` cycles through two synchronizers and a
+``clk_fab`` register), and the advertisement ends about 178 cycles after the
+release, inside the interface's 200 cycles. Counters are cleared by this
+reset only. The AHB side keeps answering, and STATUS shows the port domain in
+reset through a synchronizer.
+
+``rst_fab_n`` resets the AHB slave and the register file. The applied
+configuration in ``clk_port`` is kept, so traffic is not disturbed. If
+``rst_port_n`` is released while the register file is in reset, the reset
+values are the copy.
+
+``test_wrstn`` resets the wrapper instruction registers and the top's test
+register to WS_BYPASS asynchronously. These and ``gbx_reset_sync`` are the
+only asynchronous resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Mode
+     - Case analysis
+     - Clocks timed
+   * - ``func``
+     - ``test_mode`` = 0, ``test_scan_en`` = 0
+     - ``clk_port``, ``clk_fab`` and ``tck`` (wrapper registers)
+   * - ``shift``
+     - ``test_mode`` = 1, ``test_scan_en`` = 1
+     - ``tck`` on every scan register, at 100 MHz
+   * - ``mbist``
+     - ``test_mode`` = 0, ``test_scan_en`` = 0, MBIST selected
+     - ``clk_port`` at speed for the engines and macros, ``tck`` for the
+       wrapper
+   * - capture scenario
+     - ``test_mode`` = 1, ``test_scan_en`` = 0
+     - ``tck`` on every register through the clock multiplexers, functional
+       paths for setup and hold
+
+The capture scenario is part of the constraints of both levels and is timed
+with the modes. Its setup checks are easy at 10 ns, but its hold checks cover
+paths between registers whose clocks now come through the multiplexers in
+the port and in the top, which no other mode times.
+
+The wrapper and ``test_mode`` controls are static while the datapath runs,
+and the constraints declare them so with a written reason. ``cfg_*`` is
+stable except at an apply, which the handshake orders.
+
+Test access
+===========
+
+Each partition copy sits in an IEEE 1500-style wrapper whose boundary
+register is the set of port registers. The wrapper serial port runs on
+``tck`` from ``test_wsi`` through the wrappers of ports 0 to 3 and then the
+top's test register to ``test_wso``. The instructions, their codes and data
+registers are listed in the interface specification, section Test access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Instruction
+     - Use
+   * - WS_BYPASS
+     - Functional. Each scan chain passes the port through one bypass
+       register.
+   * - WS_EXTEST
+     - Input port registers capture the pins and output port registers hold.
+       Chains hold the port's wrapper segment only (interconnect test).
+   * - WS_INTEST
+     - Input port registers hold and output port registers capture the core.
+       Chains hold wrapper and core segments (core test).
+   * - WS_CLAMP
+     - Output port registers hold their value.
+   * - MBIST
+     - Memory test of the port's nine macros, or of the pool in the top.
+
+Eight scan chains run from ``test_scan_in`` through ports 0 to 3 and the top
+to ``test_scan_out``. In each port, chain i holds first one eighth of the
+wrapper cells, ending at the anchor ``u_chain_wrap_end_<i>``, then its core
+segment, ending at ``u_chain_core_end_<i>``. WS_EXTEST leaves out the core
+segment and WS_BYPASS replaces the port by its bypass register. Loading
+WS_BYPASS into three copies and a test instruction into the fourth selects
+one copy, and loading all four selects them all. Chains stay balanced within
+one register in each instruction because the wrapper segments come first.
+
+A port has 3,240 wrapper cells (1,049 on the lane side, 2,191 on the north
+side without clocks, reset and test ports), so each chain's wrapper segment
+holds 405. The core segment lengths are set after the first synthesis. The
+scan flops invert, so a chain may invert a bit an odd number of times, and
+the chain flush simulation accounts for it.
+
+MBIST covers all 39 macros. An engine in each port runs March C- over its
+nine macros in parallel, 10 operations on each of 128 entries, so 1,280
+cycles plus the pipeline. The engine in the top runs the three pool macros in
+parallel over 256 entries, 2,560 cycles. Both fit the interface's 4,000
+cycles. The start is synchronized from ``tck`` into ``clk_port``, and done
+and the fail bits are synchronized back and are stable once done is seen.
+While the engine runs it drives the macros' ports in place of the datapath,
+and ``rst_port_n`` must be pulsed before traffic resumes.
+
+Floorplan
+=========
+
+Block
+-----
+
+The block is a rectangle of about 530 by 212 um (2.5:1). The final outline is
+set after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - south band
+     - y 0 to 5
+     - the top's lane port buffers
+   * - partition row
+     - y 5 to 113, x from 3 at a pitch of 133
+     - ``u_port0`` to ``u_port3`` (125 by 108 each), port order west to east
+   * - channels
+     - 8 wide between copies
+     - the top's power grid, no cell rows
+   * - strip
+     - y 113 to 212, full width
+     - pool macros, allocator, spill and refill buses, fabric buses, AHB and
+       test logic
+
+Four copies and three channels take 4 x 125 + 3 x 8 = 524 um, which leaves
+3 um at each end of a 530 um outline. The channel between copies 1 and 2
+lies at x 261 to 269, at the middle of the block.
+
+Pool macros
+-----------
+
+The kit's FinFET process cannot turn transistors by 90 degrees, so every
+macro is placed upright, in R0 or MY only. An upright ``fakeram7_256x256``
+is 33.25 um wide and 84 um tall with its signal pins on M4 along one
+vertical edge (west in R0, east in MY). The ``fakeram7_256x32`` is 8.36 by
+42 um.
+
+The three macros stand side by side near the middle of the strip, over the
+channel between copies 1 and 2. The two 256x256 face each other across a
+shared pin channel of about 10 um (the west one MY, the east one R0), which
+holds the pool's write and read data registers. The 256x32 stands beside
+them with its pins towards the allocator. Their south edges stand about
+13 um above the partitions' north edges, so no partition pin lies under a
+macro. The macros span about 90 um of the strip's width and 84 of its
+99 um height.
+
+The spill buses of ports 0 and 1 are merged west of the macros and those of
+ports 2 and 3 east of them. The refill bus leaves the pool both ways. These
+horizontal buses run on M2, M4 and M6 in the band below the macros and over
+them on M6. The fabric buses run straight down from the north pins to each
+partition on M5 and M7, and those of ports 1 and 2 pass over the macros,
+which block only M1 to M4. The AHB register file, the crossings and the test
+controller sit at the west end of the strip near their pins.
+
+Partition
+---------
+
+A partition is about 125 by 108 um, 13,500 um\ :sup:`2`. About 4,500 um\
+:sup:`2` of cells and 2,528 um\ :sup:`2` of macros (9 x 8.36 x 33.6) give
+52% utilization counting macros.
+
+The north edge carries about 2,200 signal pins: fabric transmit 540,
+fabric receive 523, pool 1,052, configuration 68, status 8, test 25 and
+clocks and reset 3, 2,219 in all. At two-track pitch on M3 (72 nm) and M5
+(96 nm) the edge has 1,736 + 1,302 = 3,038 slots, so 73% are used. The
+width of the partition is set by this edge. The south edge carries the 1,049
+lane pins on the same layers.
+
+The data flow runs north to south for transmit and south to north for
+receive. The nine bank macros form one row with pin edges facing in pairs
+across shared channels (MY and R0 alternating). The row lies north of centre,
+with a south band of about 43 um and a north band of about 26 um, because the
+south band holds the receive path and the transmit unpack, marker and output
+stages next to the lane pins. The transmit input registers and bank write
+logic lie north of the row. The receive output crosses the row on M5 to the
+fabric output registers at the north edge.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Level
+     - Layers
+   * - partition
+     - signals on M1 to M6, power on M1, M2, M5 and M6
+   * - top
+     - Signals on M1 to M7, with a third of the M7 tracks kept free as
+       routing blockage bands for the chip's fabric buses crossing the block.
+       Power on M1, M2, M5 and M6 in the strip and on M8 and M9 over the
+       block.
+   * - macros
+     - blockage on M1 to M4, power pins on M4
+
+Power grid
+==========
+
+In each partition the standard cell rails are M1 with M2 followpins. M5
+vertical and M6 horizontal straps run at full width over the whole
+partition, and the M5 straps connect to the macros' M4 power pins. The M6
+straps are the partition's power pins.
+
+In the top, M8 horizontal straps lie over the partitions' M6 pin straps and
+connect to them through V6 and V7 via stacks. M9 vertical straps run at a
+pitch that divides 50 um (10 um planned), so that the strap pattern is the
+same under every bump. The strip's cells use M1, M2, M5 and M6 as in a
+partition.
+
+VDD and VSS bumps alternate on the package's fixed 50 um array. The copies sit
+at a pitch of 133 um, which is not a multiple of 50 um, and each block copy
+in the chip sees the array at its own offset. The M9 pair pitch must be
+smaller than a bump's footprint, so that every bump covers straps of its own
+net at any offset. The top's IR runs feed the grid at the bump footprints on
+M9 over the whole block. About 40 to 55 bumps land on the block, half of each
+net.
+
+IR drop
+-------
+
+The limit is 3% of 0.7 V per rail at 1.25 times peak-load power. Static drop
+is linear in load current, so at peak-load power it is 3% / 1.25 = 2.4%,
+16.8 mV. A cell in a partition sees the top's drop to the partition's M6
+straps plus the partition's own drop from there, so the budget is shared:
+
+=========  ======  =======
+Level      Share   Drop
+=========  ======  =======
+partition  1.0%    7.0 mV
+top        1.4%    9.8 mV
+sum        2.4%    16.8 mV
+=========  ======  =======
+
+Peak load is the workload run: all ports at 1x400G, full rate both ways,
+random payload, and jumbo packets from 100G sources keeping the pool busy.
+
+Power estimates
+---------------
+
+All figures are estimates. The SRAM figures are per-instance values used
+because the macros have typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Level
+     - Peak load
+     - Of which
+   * - partition
+     - 70 to 90 mW
+     - 45 mW in the nine bank macros at 5 mW each
+   * - top
+     - 65 to 90 mW
+     - 35 mW in the pool macros (16 + 16 + 3), the rest in the allocator,
+       register file and the bus wires across the strip
+   * - block
+     - 345 to 450 mW
+     - about 400 mW
+
+Over the block (0.112 mm\ :sup:`2`) this is 3.1 to 4.0 W/mm\ :sup:`2`, and
+over a partition (0.0135 mm\ :sup:`2`) 5.2 to 6.7 W/mm\ :sup:`2`. At 450 mW
+and 0.7 V the block draws 0.64 A, about 24 to 32 mA for each VDD bump.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Figure
+     - Value
+     - Derived in
+   * - beats per cycle at 100G, 200G, 400G
+     - 0.184, 0.368, 0.735
+     - Rates
+   * - allowance J
+     - 6 beats
+     - Allowance J
+   * - MTU
+     - 240 beats, 15,360 bytes
+     - MTU and pool size
+   * - largest MTU with four segments in the pool
+     - 243 beats
+     - MTU and pool size
+   * - S and P, 1x400G from 100G at the MTU
+     - 187, 59
+     - MTU and pool size
+   * - S and P, 2x200G from 100G at the MTU
+     - 127, 63
+     - MTU and pool size
+   * - pool use, four ports at the MTU
+     - 236 (1x400G), 252 (2x200G) of 256
+     - MTU and pool size
+   * - refill needed against available
+     - 0.232 against 0.25 (1x400G), 0.182 against 0.203 (2x200G)
+     - Refill rate and margin
+   * - refill margin after latencies
+     - 5.3 cycles (1x400G), 14.9 (2x200G)
+     - Refill rate and margin
+   * - bank margin for the credit loop
+     - 169 to 173 cycles against 18
+     - Refill rate and margin
+   * - breakout change
+     - about 162 cycles
+     - Breakout change
+   * - reset release to end of advertisement
+     - about 178 cycles of 200
+     - Resets
+   * - compaction window
+     - 6 blocks
+     - Receive pipeline
+   * - receive latency, pair and lone block
+     - 5 and 7 cycles of 7
+     - Receive pipeline
+   * - transmit latency
+     - 5, plus 3 for the calendar, of 9
+     - Transmit pipeline
+   * - MBIST, port and pool
+     - 1,280 and 2,560 cycles of 4,000
+     - Test access
+   * - wrapper cells per chain
+     - 405
+     - Test access
+   * - partition utilization
+     - 52%
+     - Partition
+   * - north pin slots used
+     - 2,219 of 3,038 (73%)
+     - Partition
+   * - IR drop, partition and top
+     - 7.0 mV and 9.8 mV
+     - IR drop
