@@ -345,10 +345,13 @@ Port               Dir    Meaning
 Reset            A reset of this domain alone
 ===============  ===========================================================================
 ``rst_port_n``   Clears datapath, queues, credits, pool and counters, and sets the applied
-                 configuration to the register file's reset values. ``fab{p}_link_up`` falls
-                 at once. No lane or fabric port takes a transfer: blocks and beats are
-                 ignored, ``lane{p}_tx_valid`` and ``fab{p}_rx_valid`` are 0 and no credit
-                 is returned. After release the register file's current contents are
+                 configuration to the register file's reset values. The reset reaches the
+                 ports through a synchronizer and a registered tree, so it takes effect
+                 at the sixth rising edge of ``clk_port`` after ``rst_port_n`` falls at the
+                 latest. From then on ``fab{p}_link_up`` is low and no lane or fabric
+                 port takes a transfer: blocks and beats are ignored,
+                 ``lane{p}_tx_valid`` and ``fab{p}_rx_valid`` are 0 and no credit is
+                 returned. After release the register file's current contents are
                  applied, then each port raises ``fab{p}_link_up`` and advertises its
                  queues, within 200 cycles of the release. AHB stays usable
                  and reads do not wait.

@@ -559,11 +559,11 @@ the spilled beats, the fabric holds a backlog and spends each such credit at
 once. That leaves the refill 0.265 of the write cycles against the 0.25 it
 needs, with a refill register of four places to bridge the runs, and a run of
 seven writes over the last refilled beat alone would take the 5.3 cycles
-left. While the port holds a pool segment, it therefore returns credits no
-more often than every other cycle. Fabric beats then take at most half of
-the write cycles and a refilled beat waits one cycle at most. The credits
-held back are returned once the refill has ended, well inside the bank's
-margin of 173 cycles.
+left. This margin is thin. Pacing the port's credits while it holds a segment
+would widen it, but it delays the advertisement and starves same-rate
+packets of the other sub-port at 2x200G, so it was not adopted. The case
+stands as an open risk until a directed run with a fabric backlog and
+``ready`` at its burstiness bound shows its margin.
 
 Breakout change
 ---------------

@@ -237,7 +237,6 @@ module gbx_tx (
     .free_sub         (free_sub),
     .extra            (extra),
     .extra_sub        (extra_sub),
-    .pace             (segment),
     .fab_tx_credit    (fab_tx_credit),
     .fab_tx_credit_sub(fab_tx_credit_sub)
   );

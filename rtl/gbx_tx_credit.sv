@@ -9,7 +9,6 @@ module gbx_tx_credit (
   input  logic [1:0] free_sub,
   input  logic       extra,
   input  logic [1:0] extra_sub,
-  input  logic       pace,
   output logic       fab_tx_credit,
   output logic [1:0] fab_tx_credit_sub
 );
@@ -44,12 +43,6 @@ module gbx_tx_credit (
       end
     end
     if (wbr_hold_out) begin
-      grant = 1'b0;
-    end
-
-    // while a pool segment is held, credits go out every other cycle at most,
-    // so that fabric beats leave the refill at least half of the bank writes
-    if (pace && fab_tx_credit) begin
       grant = 1'b0;
     end
   end
