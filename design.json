@@ -100,7 +100,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_256x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "gbx_port"
   ],
   "platform": "asap7",
   "flow": {

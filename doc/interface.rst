@@ -263,9 +263,10 @@ Underrun
 --------
 
 If a released packet has no block ready when its next position comes, the
-position carries an error block, ``TX_UNDERRUNS`` counts one, and the packet
-continues with its next block when it arrives. The lane side therefore sees an
-error block where the fabric sent none.
+position carries an error block and the packet continues with its next block
+when it arrives. Both positions of a cycle can underrun, and ``TX_UNDERRUNS``
+counts the presented cycle once. The lane side therefore sees an error block
+where the fabric sent none.
 
 Transmit latency
 ----------------
@@ -463,7 +464,7 @@ to act (reads as shown).
      - TX_UNDERRUNS
      - RO
      - 0
-     - underrun positions on ``lane{p}_tx``
+     - cycles with an underrun on ``lane{p}_tx``
    * - ``0x10c + 0x20p``
      - RX_DROPS
      - RO

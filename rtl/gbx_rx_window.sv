@@ -30,7 +30,7 @@ module gbx_rx_window #(
   logic [SLOTS-1:0][2:0]       slot_rank;
   logic [SLOTS-1:0]            slot_first;
   logic [SLOTS-1:0]            slot_second;
-  logic [SLOTS-1:0][1:0]       slot_wait;
+  logic [1:0]                  slot_wait [SLOTS];
   logic [SLOTS-1:0]            slot_start;
   logic [SLOTS-1:0]            slot_terminate;
   logic [SLOTS-1:0]            slot_error;
@@ -38,10 +38,10 @@ module gbx_rx_window #(
   logic [3:0][2:0]             sub_count;
 
   // pair relations, kept for i < j only
-  logic [SLOTS-1:0][SLOTS-1:0] same_q;
-  logic [SLOTS-1:0][SLOTS-1:0] older_q;
-  logic [SLOTS-1:0][SLOTS-1:0] same;
-  logic [SLOTS-1:0][SLOTS-1:0] older;
+  logic [SLOTS-1:0]            same_q  [SLOTS];
+  logic [SLOTS-1:0]            older_q [SLOTS];
+  logic [SLOTS-1:0]            same    [SLOTS];
+  logic [SLOTS-1:0]            older   [SLOTS];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin

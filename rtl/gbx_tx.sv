@@ -54,6 +54,7 @@ module gbx_tx (
   logic [1:0] breakout;
   logic       running;
   logic       start;
+  logic       link_next;
   logic       flush;
 
   gbx_tx_link u_link (
@@ -64,6 +65,7 @@ module gbx_tx (
     .breakout    (breakout),
     .running     (running),
     .start       (start),
+    .link_next   (link_next),
     .link_up     (link_up),
     .pool_clear  (pool_clear)
   );
@@ -265,7 +267,7 @@ module gbx_tx (
     .wbr_hold_out      (wbr_hold_out),
     .flush             (flush),
     .start             (start),
-    .running           (running),
+    .link_next         (link_next),
     .breakout          (breakout),
     .read_issue        (read_issue),
     .read_sub          (read_sub),

@@ -5,7 +5,7 @@ module gbx_tx_egress (
   input  logic         wbr_hold_out,
   input  logic         flush,
   input  logic         start,
-  input  logic         running,
+  input  logic         link_next,
   input  logic [1:0]   breakout,
   input  logic         read_issue,
   input  logic [1:0]   read_sub,
@@ -74,7 +74,7 @@ module gbx_tx_egress (
 
   logic advance;
 
-  assign advance = !wbr_hold_out && (start || (running && lane_tx_ready));
+  assign advance = !wbr_hold_out && (start || (link_next && lane_tx_ready));
 
   // beat slots
   logic [517:0] slot_beat [4];
@@ -210,7 +210,6 @@ module gbx_tx_egress (
       source0 = P_IDLE;
     end
 
-    // an underrun leaves position 1 empty so that one count covers the cycle
     case (source0)
       P_MARK: begin
         if (cur_left_valid) begin
@@ -244,10 +243,18 @@ module gbx_tx_egress (
         end
       end
       P_UNDER: begin
-        source1 = P_ABSENT;
+        if (mark_second) begin
+          source1 = P_MARK;
+        end else begin
+          source1 = P_UNDER;
+        end
       end
       default: begin
-        source1 = mark_second ? P_MARK : P_IDLE;
+        if (mark_second) begin
+          source1 = P_MARK;
+        end else begin
+          source1 = P_IDLE;
+        end
       end
     endcase
   end
@@ -412,7 +419,7 @@ module gbx_tx_egress (
         lane_tx_marker     <= {source1 == P_MARK, source0 == P_MARK};
         lane_tx_marker_num <= {(source1 == P_MARK) ? cur_lane : 5'd0,
                                (source0 == P_MARK) ? cur_lane : 5'd0};
-      end else if (!running) begin
+      end else if (!link_next) begin
         lane_tx_valid  <= '0;
         lane_tx_marker <= '0;
       end

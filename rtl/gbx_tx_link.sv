@@ -6,6 +6,7 @@ module gbx_tx_link (
   output logic [1:0] breakout,
   output logic       running,
   output logic       start,
+  output logic       link_next,
   output logic       link_up,
   output logic       pool_clear
 );
@@ -25,6 +26,7 @@ module gbx_tx_link (
   assign requested = (cfg_breakout == 2'd3) ? 2'd0 : cfg_breakout;
   assign changed   = (requested != breakout);
   assign start     = (state == RAISE) && !changed;
+  assign link_next = start || (running && !changed);
 
   // drain, clear, raise
   always_ff @(posedge clk) begin
@@ -74,7 +76,7 @@ module gbx_tx_link (
       link_up    <= 1'b0;
       pool_clear <= 1'b0;
     end else if (!wbr_hold_out) begin
-      link_up    <= start || (running && !changed);
+      link_up    <= link_next;
       pool_clear <= (state == DRAIN) && (drain_count == 6'd31) && !changed;
     end
   end

@@ -577,6 +577,7 @@ module gbx_tb;
 
   task automatic quiesce(int limit);
     int start;
+    int quiet;
     `ALL_TX(random_traffic = 0)
     `ALL_RX(traffic = 0)
     start = port_cycle;
@@ -587,7 +588,20 @@ module gbx_tb;
       fail($sformatf("traffic has not drained %0d cycles after the sources stopped (idle transmit %b%b%b%b, receive %b%b%b%b)",
                      limit, u_tx3.idle, u_tx2.idle, u_tx1.idle, u_tx0.idle, u_rx3.idle, u_rx2.idle, u_rx1.idle, u_rx0.idle));
     end
-    wait_cycles(64);
+    // owed transmit credits go out one a cycle after the last beat is read,
+    // up to a whole queue of them, so wait until the credits stop
+    quiet = 0;
+    for (int c = 0; c < 400 && quiet < 32; c++) begin
+      @(posedge clk_port);
+      if (fab0_tx_credit || fab1_tx_credit || fab2_tx_credit || fab3_tx_credit) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (quiet < 32) begin
+      fail("transmit credits still returned 400 cycles after traffic drained");
+    end
     `ALL_TX(check_request = 1)
     `ALL_RX(check_request = 1)
     wait_cycles(2);
