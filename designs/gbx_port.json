@@ -4,7 +4,6 @@
     "rtl/lib/gbx_bank_ram.sv",
     "rtl/lib/gbx_clock_gate.sv",
     "rtl/lib/gbx_clock_mux.sv",
-    "rtl/lib/gbx_pool_ram.sv",
     "rtl/lib/gbx_reset_sync.sv",
     "rtl/lib/gbx_scan_anchor.sv",
     "rtl/lib/gbx_sync.sv",
@@ -55,6 +54,7 @@
   "bench": {
     "top": "gbx_tb",
     "files": [
+      "rtl/lib/gbx_pool_ram.sv",
       "rtl/gbx_ahb.sv",
       "rtl/gbx_cfg.sv",
       "rtl/gbx_pool.sv",

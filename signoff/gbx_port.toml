@@ -1,0 +1,78 @@
+include = "signoff/gbx_port.limits.toml"
+design = "designs/gbx_port.json"
+
+[files]
+synth = "build/gbx_port/results/1_2_yosys.v"
+odb = "build/gbx_port/results/6_final.odb"
+gds = "build/gbx_port/results/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/model/fakeregfile_128x64.v"]
+
+# timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gbx_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbx_port/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/gbx_port/mbist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gbx_port/capture.sdc"]
+
+# clock-domain crossings between tck and clk_port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wrapper.mbist_run"]
+reason = "MBIST start from the wrapper's data register (tck) into the engine (clk_port)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "MBIST done from the engine (clk_port) into the wrapper's data register (tck)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_wrapper.wir"]
+reason = "the wrapper instruction (tck) sets the port registers' hold controls, which are static while the datapath runs"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist.fail"]
+reason = "the fail bits hold once the engine sets done, and the tester captures them after it has seen done"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbx_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbx_port/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gbx_port/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/gbx_port/mbist.sdc"]
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_out*"]
+stage = "layout"
+reason = "the flow swaps the registers for scan flops after the floorplan and threads the chains between the anchors after global placement"
+
+# the top's pool macros, for the bench that tests this partition in place
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
