@@ -470,8 +470,10 @@ Pool rules
    in order, and its credit is withheld. This pays back the extra credits.
    Entries freed after that return their credits without waiting for the
    refill.
-4. A refill read is requested only for an entry that has been written and
-   only while the refill register has room for every read in flight.
+4. A port requests a refill read only for a beat that the merged spill
+   register has taken, and only while its refill register has room for every
+   read in flight. The port cannot see when the pool writes that beat, so the
+   allocator holds the read until the entry has been written.
 5. Fabric beats of any sub-port keep the bank's write port. A refilled beat
    waits in the refill register, which is as deep as the pool read pipeline.
 6. The spill registers of ports 0 and 1 are merged into one register west of
@@ -579,13 +581,17 @@ An applied configuration that changes a port's breakout, and a reset of
      - Action
    * - 1
      - ``fab_link_up`` falls. Credits stop, ``fab_rx_credit`` is ignored and
-       the lane side sees no valid block.
+       the lane side sees no valid block. A reservation still waiting in the
+       allocator is withdrawn, so it cannot be granted after the link is up
+       again.
    * - 2
      - The port waits 32 cycles, twice the fabric's credit-to-beat bound, so
        every beat sent before the fall has arrived and been discarded.
    * - 3
      - The queues, the receive window and any pool segment are discarded.
-       The top frees the segment's entries on ``pool_clear``.
+       The top frees the segment's entries on ``pool_clear``, once the merged
+       spill register holds no beat of that port, so no beat is written into
+       a freed entry.
    * - 4
      - The new breakout is taken.
    * - 5
