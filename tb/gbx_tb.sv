@@ -938,20 +938,27 @@ module gbx_tb;
     `ALL_RX(traffic = 1)
     wait_cycles(2000);
     quiesce(3000);
+
+    // receive credits in spells, so that the compaction windows fill with blocks of several
+    // sub-ports and drop them, and the drops must match RX_DROPS
+    `ALL_RX(latency_check = 0)
+    `ALL_RX(foreign_percent = 0)
+    `ALL_RX(lossy = 1)
+    `ALL_RX(credit_mode = 4)
+    `ALL_RX(credit_target = 3)
+    `ALL_RX(fill = 0.9)
+    `ALL_RX(odd_percent = 30)
+    `ALL_RX(max_blocks = 12)
+    `ALL_RX(traffic = 1)
+    wait_cycles(2500);
+    `ALL_RX(traffic = 0)
+    `ALL_RX(credit_mode = 0)
+    wait_cycles(100);
+    quiesce(3000);
+    check_counters(0);
   endtask
 
-  task automatic run_markers();
-    random_mix(20, 1);
-    `ALL_TX(error_percent = 0)
-    `ALL_RX(marker_percent = 5)
-    `ALL_RX(error_percent = 0)
-    set_ports(0, 1, 2, 2);
-    set_globals(6, 240, 103, 61, 32);
-    power_on();
-    `ALL_TX(random_traffic = 1)
-    `ALL_RX(traffic = 1)
-    wait_cycles(3000);
-    quiesce(3000);
+  task automatic check_marker_lanes();
     for (int p = 0; p < 4; p++) begin
       int n;
       int lanes;
@@ -970,6 +977,46 @@ module gbx_tb;
         end
       end
     end
+  endtask
+
+  task automatic clear_marker_lanes();
+    for (int s = 0; s < 4; s++) begin
+      u_tx0.marker_lanes_seen[s] = 0;
+      u_tx1.marker_lanes_seen[s] = 0;
+      u_tx2.marker_lanes_seen[s] = 0;
+      u_tx3.marker_lanes_seen[s] = 0;
+    end
+  endtask
+
+  task automatic run_markers();
+    random_mix(20, 1);
+    `ALL_TX(error_percent = 0)
+    `ALL_RX(marker_percent = 5)
+    `ALL_RX(error_percent = 0)
+    set_ports(0, 1, 2, 2);
+    set_globals(6, 240, 103, 61, 32);
+    power_on();
+    `ALL_TX(random_traffic = 1)
+    `ALL_RX(traffic = 1)
+    wait_cycles(3000);
+    quiesce(3000);
+    check_marker_lanes();
+    check_counters(0);
+
+    // every port takes a new breakout, so the new periods apply at the rise. The lane spacing
+    // of 117 at 100G is worked out through bit 10 of the multiplier, which 103 leaves clear.
+    set_ports(2, 2, 1, 0);
+    set_globals(6, 240, 117, 77, 45);
+    write_config_registers();
+    apply_config();
+    wait_cycles(40);
+    wait_links(400, "breakout change");
+    clear_marker_lanes();
+    `ALL_TX(random_traffic = 1)
+    `ALL_RX(traffic = 1)
+    wait_cycles(2400);
+    quiesce(3000);
+    check_marker_lanes();
     check_counters(0);
   endtask
 
@@ -1318,6 +1365,7 @@ module gbx_tb;
   task automatic run_wrapper();
     logic [127:0] seen;
     logic [127:0] unused;
+    logic [63:0]  pattern;
     power_on();
 
     test_wrstn = 0;
@@ -1339,6 +1387,13 @@ module gbx_tb;
     `ALL_TX(suspend = 1)
     load_instructions(4, 4, 4, 4, 4);
     check_path_length(0, 44, "MBIST registers of every port and the top");
+
+    // a start bit that is shifted in but never updated starts no test
+    wrapper_shift(0, 44, mbist_start_stream(), unused);
+    repeat (450) @(negedge tck);
+    wrapper_pulse(0, 1);
+    wrapper_shift(0, 44, '0, seen);
+    check_mbist(seen, 0);
     wrapper_shift(0, 44, mbist_start_stream(), unused);
     wrapper_pulse(0, 0);
     repeat (6) @(negedge tck);
@@ -1349,6 +1404,20 @@ module gbx_tb;
     wrapper_pulse(0, 1);
     wrapper_shift(0, 44, '0, seen);
     check_mbist(seen, 1);
+
+    // capture under WS_BYPASS loads the bypass registers and leaves the MBIST registers alone
+    pattern = {$urandom, $urandom};
+    for (int r = 0; r < 5; r++) begin
+      pattern[(r == 0) ? 0 : 4 + 10 * (r - 1)] = 1'b0;
+    end
+    wrapper_shift(0, 44, 128'(pattern[43:0]), unused);
+    load_instructions(0, 0, 0, 0, 0);
+    wrapper_pulse(0, 1);
+    load_instructions(4, 4, 4, 4, 4);
+    wrapper_shift(0, 44, '0, seen);
+    if (seen[43:0] !== pattern[43:0]) begin
+      fail($sformatf("MBIST registers changed by a capture under WS_BYPASS: shifted in %h, out %h", pattern[43:0], seen[43:0]));
+    end
 
     // back to functional traffic
     test_wrstn = 0;
@@ -1368,6 +1437,30 @@ module gbx_tb;
     `ALL_TX(random_traffic = 1)
     `ALL_RX(traffic = 1)
     wait_cycles(800);
+    quiesce(3000);
+
+    // WS_INTEST on port 0 holds its input port registers, so receive credits given meanwhile
+    // are ignored. The instruction changes only while the inputs are quiet.
+    u_rx0.credit_mode = 1;
+    wait_cycles(8);
+    load_instructions(2, 0, 0, 0, 0);
+    wait_cycles(8);
+    u_rx0.credits_ignored = 1;
+    wait_cycles(60);
+    u_rx0.credits_ignored = 0;
+    wait_cycles(8);
+    load_instructions(0, 0, 0, 0, 0);
+    wait_cycles(8);
+
+    // with no further credit, only the credits that the fabric holds may be used
+    u_rx0.lossy = 1;
+    u_rx0.fill = 0.9;
+    u_rx0.traffic = 1;
+    wait_cycles(300);
+    u_rx0.traffic = 0;
+    wait_cycles(40);
+    u_rx0.credit_mode = 0;
+    wait_cycles(100);
     quiesce(3000);
   endtask
 

@@ -34,6 +34,7 @@ module gbx_tb_rx_agent #(
   int  credit_target;
   int  rise_credits;
   bit  credits_when_down;
+  bit  credits_ignored;
   bit  junk_when_down;
   bit  lossy;
   bit  latency_check;
@@ -76,6 +77,8 @@ module gbx_tb_rx_agent #(
   int      rise_blocks;
   int      outstanding;
   int      given_after_rise;
+  int      spell_left;
+  bit      withholding;
   bit      rise_checked;
   expect_t expected [4][$];
   int      remaining [4];
@@ -107,6 +110,7 @@ module gbx_tb_rx_agent #(
     credit_target = 64;
     rise_credits = 0;
     credits_when_down = 0;
+    credits_ignored = 0;
     junk_when_down = 0;
     lossy = 0;
     latency_check = 0;
@@ -142,6 +146,8 @@ module gbx_tb_rx_agent #(
     rise_blocks = 0;
     outstanding = 0;
     given_after_rise = 0;
+    spell_left = 0;
+    withholding = 0;
     rise_checked = 1;
     epoch = 0;
     present_credit = 0.0;
@@ -442,11 +448,20 @@ module gbx_tb_rx_agent #(
   function automatic void credit_step();
     bit give;
     give = 0;
-    if (link_up) begin
+    if (credits_ignored) begin
+      give = $urandom_range(1, 0);
+    end else if (link_up) begin
+      // mode 4 alternates spells without credits, which fill the window, and spells of one a cycle
+      if (spell_left == 0) begin
+        withholding = !withholding;
+        spell_left = withholding ? $urandom_range(60, 8) : $urandom_range(30, 2);
+      end
+      spell_left--;
       case (credit_mode)
         0: give = outstanding < credit_target;
         2: give = outstanding < credit_target && $urandom_range(99, 0) < 30;
         3: give = given_after_rise < rise_credits;
+        4: give = outstanding < credit_target && !withholding;
         default: give = 0;
       endcase
       if (give) begin
