@@ -48,22 +48,6 @@ scheme = "static"
 from = ["u_mbist.fail"]
 reason = "the fail bits hold once the engine sets done, and the tester captures them after it has seen done"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/gbx_port/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gbx_port/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/gbx_port/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/gbx_port/mbist.sdc"]
-
 [[inserted]]
 hold = { test_scan_en = 0 }
 ports = ["test_scan_out*"]

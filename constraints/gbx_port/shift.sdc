@@ -1,0 +1,35 @@
+# clocks
+create_clock -name tck -period 10000 [get_ports tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shift
+# The clock mux passes tck to every register.
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop shifts and every clock gate is open.
+set_case_analysis 1 [get_ports test_scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the bank macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads, 10 fF on outputs that cross the top's strip
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" {fab_* pool_* sts_*}]
+
+source /opt/signoff/sdc.tcl
+
+# Every port runs on tck here, and each side of a partition pin takes half
+# the tck period, as the test ports do in the functional modes.
+set test_clock [at_mean_arrival tck]
+set_input_delay {*}$test_clock -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$test_clock -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$test_clock -max 5000 [all_outputs]
+set_output_delay {*}$test_clock -min 0 [all_outputs]

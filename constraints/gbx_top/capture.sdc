@@ -1,0 +1,44 @@
+# clocks
+create_clock -name tck -period 10000 [get_ports tck]
+
+# The clk_port and clk_fab domains capture in separate tck pulses, so each
+# takes tck through its clock mux as a clock of its own.
+create_generated_clock -name tck_port -source [get_ports tck] -combinational [get_pins u_clock_mux_port.u_mux/Y]
+# The clk_fab domain's pulse, as above.
+create_generated_clock -name tck_fab -source [get_ports tck] -combinational [get_pins u_clock_mux_fab.u_mux/Y]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan capture
+# The clock muxes pass tck to every register.
+set_case_analysis 1 [get_ports test_mode]
+# Scan flops take their functional inputs and clock gates follow their enables.
+set_case_analysis 0 [get_ports test_scan_en]
+
+# No pulse captures both domains, so the paths between them, the
+# configuration and status crossings, carry nothing in this mode.
+set_clock_groups -logically_exclusive -group tck_port -group tck_fab
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the pool macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" fab*]
+
+source /opt/signoff/sdc.tcl
+
+# every port against tck, the tester's clock
+set test_clock [at_mean_arrival tck]
+set_input_delay {*}$test_clock -max 3000 [all_inputs -no_clocks]
+set_input_delay {*}$test_clock -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$test_clock -max 3000 [all_outputs]
+set_output_delay {*}$test_clock -min 0 [all_outputs]

@@ -1,0 +1,51 @@
+export FLOW_LEVEL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON := $(abspath $(FLOW_LEVEL)/../common)
+PROJECT_ROOT := $(abspath $(FLOW_LEVEL)/../..)
+
+include $(FLOW_COMMON)/asap7.mk
+
+export DESIGN_NAME = gbx_port
+export DESIGN_NICKNAME = gbx_port
+
+RTL = $(PROJECT_ROOT)/rtl
+export VERILOG_FILES ?= $(filter-out $(RTL)/lib/gbx_pool_ram.sv,$(wildcard $(RTL)/lib/*.sv)) \
+  $(RTL)/gbx_port.sv $(wildcard $(RTL)/gbx_tx*.sv $(RTL)/gbx_rx*.sv \
+  $(RTL)/gbx_wrapper*.sv $(RTL)/gbx_port_mbist*.sv)
+export CONSTRAINTS_SDC ?= $(PROJECT_ROOT)/constraints/gbx_port/func.sdc
+export SDC_FILE = $(CONSTRAINTS_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 941.2
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# synthesis
+export POST_SYNTH_TCL = $(FLOW_LEVEL)/synth.tcl
+
+# floorplan: the core holds the synthesized cells (5,690 um2) and the nine
+# macros (2,528 um2) at 52%, in the aspect of the plan (125 x 108)
+export DIE_AREA = 0 0 137.106 118.8
+export CORE_AREA = 1.08 1.08 136.026 117.72
+export PRE_FLOORPLAN_TCL = $(FLOW_LEVEL)/floorplan_pre.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LEVEL)/pdn_post.tcl
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_ENABLE_PORT = test_scan_en
+export SCAN_TEST_CLOCK = tck
+export SCAN_OTHER_PORTS = ^(clk_port|tck|rst_port_n|test_.*)$$
+export SCAN_WRAP_ANCHORS = *chain_wrap_end*
+export SCAN_CORE_ANCHORS = *chain_core_end*
+export SCAN_SYNC_FIRST = sync.*stage.*\[0\]
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
+export PRE_RESIZE_TCL = $(FLOW_LEVEL)/place_resize_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LEVEL)/place_detail.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0

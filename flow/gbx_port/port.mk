@@ -1,0 +1,43 @@
+PORT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PORT_ROOT)/flow/common/orfs.mk
+
+PORT_BUILD ?= $(PORT_ROOT)/build/gbx_port
+PORT_RESULTS = $(PORT_BUILD)/results
+PORT_FLOW = $(call orfs_make,$(PORT_ROOT)/flow/gbx_port/config.mk,$(PORT_BUILD))
+
+# Each target restarts from the database of the stage before and builds that
+# stage only if its database is missing.
+.PHONY: port-synth port-floorplan port-place port-abstract
+
+port-synth:
+	mkdir -p $(PORT_BUILD)
+	$(PORT_FLOW) clean_synth
+	$(PORT_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+$(PORT_RESULTS)/1_synth.odb:
+	$(MAKE) -f $(PORT_ROOT)/flow/gbx_port/port.mk port-synth
+
+port-floorplan: | $(PORT_RESULTS)/1_synth.odb
+	$(PORT_FLOW) do-2_1_floorplan
+	$(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/gbx_port/scan_swap.tcl RUN_LOG_NAME_STEM=2_1_scan_swap
+	$(PORT_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+
+$(PORT_RESULTS)/2_floorplan.odb:
+	$(MAKE) -f $(PORT_ROOT)/flow/gbx_port/port.mk port-floorplan
+
+port-place: | $(PORT_RESULTS)/2_floorplan.odb
+	$(PORT_FLOW) do-place do-3_6_place_repair_timing
+	openroad -python -exit $(PORT_ROOT)/flow/common/layout_png.py \
+	  $(PORT_RESULTS)/3_6_place_repair_timing.odb $(PORT_BUILD)/reports/placed.png
+
+$(PORT_RESULTS)/3_6_place_repair_timing.odb:
+	$(MAKE) -f $(PORT_ROOT)/flow/gbx_port/port.mk port-place
+
+# one session for each corner, so that each view has its own corner's delays
+port-abstract: | $(PORT_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(PORT_BUILD)/abstract
+	for corner in slow typical fast; do \
+	  $(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/gbx_port/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
+	done

@@ -1,0 +1,34 @@
+# Writes the [power] sources of signoff/gbx_top.toml: the package's bumps on
+# a 50 um array, VDD and VSS alternating like a checkerboard, each feeding the
+# M9 straps of its own net under its 16 um footprint.
+#   tclsh flow/gbx_top/bumps.tcl PORT_LEF
+
+source [file join [file dirname [info script]] outline.tcl]
+
+set bump_pitch 50.0
+set bump_size 16.0
+set points(VDD) {}
+set points(VSS) {}
+for {set column 0} {25.0 + $column * $bump_pitch < $die_width} {incr column} {
+  for {set row 0} {25.0 + $row * $bump_pitch < $die_height} {incr row} {
+    set x [expr {25.0 + $column * $bump_pitch}]
+    set y [expr {25.0 + $row * $bump_pitch}]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set first [expr {$net eq "VDD" ? $m9_offset : $m9_offset + $m9_pitch / 2.0}]
+    set strap [expr {$first + ceil(($x - $bump_size / 2.0 - $first) / $m9_pitch) * $m9_pitch}]
+    for {} {$strap <= $x + $bump_size / 2.0} {set strap [expr {$strap + $m9_pitch}]} {
+      foreach dy {-6.0 0.0 6.0} {
+        lappend points($net) [format {["M9", %.1f, %.1f]} $strap [expr {$y + $dy}]]
+      }
+    }
+  }
+}
+
+puts "\[power\]"
+foreach net {VDD VSS} {
+  puts "sources.$net = \["
+  foreach group [lmap {a b c} $points($net) {list $a $b $c}] {
+    puts "  [join [lsearch -all -inline -not $group {}] {, }],"
+  }
+  puts "\]"
+}

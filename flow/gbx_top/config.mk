@@ -1,0 +1,59 @@
+export FLOW_LEVEL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON := $(abspath $(FLOW_LEVEL)/../common)
+PROJECT_ROOT := $(abspath $(FLOW_LEVEL)/../..)
+
+include $(FLOW_COMMON)/asap7.mk
+
+export DESIGN_NAME = gbx_top
+export DESIGN_NICKNAME = gbx_top
+
+# the partition comes as its abstract: a LEF and one Liberty view a corner
+PORT_ABSTRACT ?= $(PROJECT_ROOT)/build/gbx_port/abstract
+export PORT_LEF = $(PORT_ABSTRACT)/gbx_port.lef
+PORT_LIB_SLOW = $(PORT_ABSTRACT)/gbx_port_slow.lib
+PORT_LIB_FAST = $(PORT_ABSTRACT)/gbx_port_fast.lib
+POOL_MACROS = fakeram7_256x256 fakeram7_256x32
+POOL_LIBS = $(foreach m,$(POOL_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# synthesis: the partition is a black box from its Liberty view
+RTL = $(PROJECT_ROOT)/rtl
+export VERILOG_FILES ?= $(wildcard $(RTL)/lib/*.sv) $(RTL)/gbx_top.sv \
+  $(filter-out $(RTL)/gbx_port%.sv $(RTL)/gbx_tx%.sv $(RTL)/gbx_rx%.sv $(RTL)/gbx_wrapper.sv, \
+    $(wildcard $(RTL)/gbx_*.sv))
+export CONSTRAINTS_SDC ?= $(PROJECT_ROOT)/constraints/gbx_top/func.sdc
+export SDC_FILE = $(CONSTRAINTS_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 941.2
+export ADDITIONAL_LEFS = $(foreach m,$(POOL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PORT_LEF)
+export ADDITIONAL_LIBS = $(POOL_LIBS) $(PORT_LIB_SLOW)
+
+# corners: each corner gets the partition's view of that corner
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(POOL_LIBS) $(PORT_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(POOL_LIBS) $(PORT_LIB_FAST)
+
+# floorplan: outline, partitions, pool, pins, rows and grid follow from the
+# partition's LEF (outline.tcl)
+export DIE_AREA = $(shell tclsh $(FLOW_LEVEL)/outline.tcl die $(PORT_LEF))
+export CORE_AREA = $(shell tclsh $(FLOW_LEVEL)/outline.tcl core $(PORT_LEF))
+export PRE_FLOORPLAN_TCL = $(FLOW_LEVEL)/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LEVEL)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_LEVEL)/pins.tcl
+export TAPCELL_TCL = $(FLOW_LEVEL)/tapcell.tcl
+export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1.08
+
+# scan: the top's registers close the eight chains that run through the copies
+export SCAN_CHAINS = 8
+export SCAN_ENABLE_PORT = test_scan_en
+export SCAN_TEST_CLOCK = tck
+export SCAN_TOP_ANCHORS = *chain_top_end*
+export SCAN_SYNC_FIRST = sync.*stage.*\[0\]
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
+
+# routing: signals up to M7, M8 and M9 carry the grid only
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,49 @@
+source $::env(FLOW_LEVEL)/outline.tcl
+
+# global connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# the top's M6 and M8 straps continue the partitions' M6 pin straps
+set core_y [lindex [split $::env(CORE_AREA)] 1]
+set strap_offset [expr {fmod($port_y + $strap_low - $core_y, $strap_pitch)}]
+puts [format "partition M6 straps: width %.3f pitch %.3f, VDD at %.3f, VSS at %.3f" \
+  $strap_width $strap_pitch $vdd_low $vss_low]
+
+# top grid: rails, M5 and M6 for the strip's cells, M8 exactly over the
+# partitions' M6 rows, M9 pairs every 10 um with a narrow M7 strap under each
+# M9 strap to carry the V6 and V7 stacks between M6 and M8
+set core_x [lindex [split $::env(CORE_AREA)] 0]
+set m9_start [expr {fmod($m9_offset - $m9_width / 2.0 - $core_x, $m9_pitch)}]
+set m7_start [expr {fmod($m9_offset - $m7_strap / 2.0 - $core_x, $m9_pitch)}]
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -starts_with $strap_first
+add_pdn_stripe -grid top -layer M7 -width $m7_strap -spacing [expr {$m9_pitch / 2.0 - $m7_strap}] \
+  -pitch $m9_pitch -offset $m7_start
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -starts_with $strap_first
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_start
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# cut pitches keep V6 and V7 at 45 nm and V8 at 57 nm spacing
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions: their M6 pin straps meet the M7 straps
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells gbx_port -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# pool macros: M4 pins under the top's M5 straps
+define_pdn_grid -name pool -voltage_domains CORE -macro \
+  -cells {fakeram7_256x256 fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid pool -layers {M4 M5}

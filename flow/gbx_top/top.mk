@@ -1,0 +1,32 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(TOP_ROOT)/flow/common/orfs.mk
+
+TOP_BUILD ?= $(TOP_ROOT)/build/gbx_top
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_FLOW = $(call orfs_make,$(TOP_ROOT)/flow/gbx_top/config.mk,$(TOP_BUILD)) NUM_CORES=$(NUM_CORES)
+
+# Each target restarts from the database of the stage before and builds that
+# stage only if its database is missing.
+.PHONY: top-synth top-floorplan top-place
+
+top-synth:
+	mkdir -p $(TOP_BUILD)
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/synth_scan.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	$(TOP_FLOW) do-1_synth
+
+$(TOP_RESULTS)/1_synth.odb:
+	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-synth
+
+# the floorplan ends with the proof of the pool macros' pin access and grid
+top-floorplan: | $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW) do-floorplan
+	RESULTS_DIR=$(TOP_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) \
+	  -log $(TOP_BUILD)/logs/2_5_macro_access.log $(TOP_ROOT)/flow/gbx_top/macro_access.tcl
+
+$(TOP_RESULTS)/2_floorplan.odb:
+	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-floorplan
+
+top-place: | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place

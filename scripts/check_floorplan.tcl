@@ -1,0 +1,341 @@
+# Holds the placed partition and top, and the flow's settings, to the
+# floorplan and scan targets. Run in openroad from the project's root:
+#   openroad -exit -no_splash scripts/check_floorplan.tcl
+# PORT_ODB, TOP_ODB, PORT_CONFIG and TOP_CONFIG name other inputs.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+proc input {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return [file join $::root $default]
+}
+set port_odb [input PORT_ODB build/gbx_port/results/3_place.odb]
+set top_odb [input TOP_ODB build/gbx_top/results/3_place.odb]
+set port_config [input PORT_CONFIG flow/gbx_port/config.mk]
+set top_config [input TOP_CONFIG flow/gbx_top/config.mk]
+
+source [file join $root flow/common/scan.tcl]
+
+set passed 0
+set failed 0
+proc report {ok item text} {
+  if {$ok} {
+    puts "PASS $item: $text"
+    incr ::passed
+  } else {
+    puts "FAIL $item: $text"
+    incr ::failed
+  }
+}
+
+# a variable as make sees it after the level's config and its includes
+proc setting {config name} {
+  set printer "print:\n\t@echo \$($name)\n"
+  if {[catch {exec make --no-print-directory -f $config -f - print << $printer} value]} {
+    return ""
+  }
+  return [string trim $value]
+}
+
+proc open_block {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  return [[$db getChip] getBlock]
+}
+
+proc microns {block value} { expr {$value / double([$block getDbUnitsPerMicron])} }
+
+proc box_text {block box} {
+  format "(%.2f %.2f) - (%.2f %.2f)" [microns $block [$box xMin]] [microns $block [$box yMin]] \
+    [microns $block [$box xMax]] [microns $block [$box yMax]]
+}
+
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+proc is_physical {master} {
+  regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]
+}
+
+# the die edge a port's pin lies on
+proc pin_side {block bterm} {
+  set die [$block getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] <= [$die yMin]} { return south }
+      if {[$box yMax] >= [$die yMax]} { return north }
+      if {[$box xMin] <= [$die xMin]} { return west }
+      if {[$box xMax] >= [$die xMax]} { return east }
+    }
+  }
+  return none
+}
+
+proc pin_layers {bterm} {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getRoutingLevel] }
+  }
+  return $layers
+}
+
+proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+# registers of a scan chain, followed from a net through SI pins and repeaters
+proc chain_length {net} {
+  set count 0
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+        incr count
+        set next [[$inst findITerm QN] getNet]
+        break
+      }
+      if {[is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set candidate [$out getNet] }
+        }
+        if {[info exists candidate]} { set next $candidate; unset candidate }
+      }
+    }
+    set net $next
+  }
+  return $count
+}
+
+proc check_chains {block level first_nets} {
+  set lengths {}
+  foreach net $first_nets { lappend lengths [chain_length $net] }
+  set count [llength [lsearch -all -not -exact $lengths 0]]
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  report [expr {[llength $lengths] == 8 && $count == 8}] "$level scan chains" \
+    "[llength $lengths] chain inputs, $count stitched, lengths $lengths"
+  report [expr {$count == 8 && $spread <= 1}] "$level scan balance" "lengths differ by $spread"
+  set plain 0
+  set test_clock 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQN} [[$inst getMaster] getName]]} continue
+    if {[scan_clock_root [$inst findITerm CLK]] eq "tck"} {
+      incr test_clock
+    } else {
+      incr plain
+    }
+  }
+  report [expr {$plain == 0}] "$level scan flops" \
+    "$plain plain registers left outside the chains ($test_clock on tck itself need none)"
+}
+
+proc check_orientation {block level} {
+  set wrong {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr count
+    if {[$inst getOrient] ni {R0 R180 MX MY}} { lappend wrong "[$inst getName] [$inst getOrient]" }
+  }
+  report [expr {$count > 0 && [llength $wrong] == 0}] "$level macro orientation" \
+    "$count macros, turned by 90 degrees: [expr {[llength $wrong] ? $wrong : {none}}]"
+}
+
+# no row and no standard cell inside a macro's halo
+proc check_keepouts {block level halo_x halo_y {extra {}}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set zones $extra
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend zones [odb::new_Rect [expr {[$box xMin] - round($halo_x * $dbu)}] \
+      [expr {[$box yMin] - round($halo_y * $dbu)}] [expr {[$box xMax] + round($halo_x * $dbu)}] \
+      [expr {[$box yMax] + round($halo_y * $dbu)}]]
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach zone $zones { if {[overlaps $box $zone]} { incr rows; break } }
+  }
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach zone $zones { if {[overlaps $box $zone]} { incr cells; break } }
+  }
+  report [expr {$rows == 0 && $cells == 0}] "$level keep-outs" \
+    "$rows rows and $cells cells inside [llength $zones] keep-out zones (macro halos $halo_x x $halo_y um[expr {[llength $extra] ? ", channels" : ""}])"
+}
+
+proc check_layers {block level config max_layer} {
+  set configured [setting $config MAX_ROUTING_LAYER]
+  report [expr {$configured eq $max_layer}] "$level routing layers" \
+    "MAX_ROUTING_LAYER is [expr {$configured eq {} ? {unreadable} : $configured}], the target is $max_layer"
+  set top [[[$block getTech] findLayer $max_layer] getRoutingLevel]
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach level_number [pin_layers $bterm] {
+      if {$level_number > $top} { lappend high [$bterm getName] }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach shape [[$net getWire] getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
+        lappend high [$net getName]
+        break
+      }
+    }
+  }
+  report [expr {[llength $high] == 0}] "$level signal layers" \
+    "[llength $high] signal pins or wires above $max_layer [lrange $high 0 4]"
+}
+
+# partition
+if {[catch {open_block $port_odb} port]} {
+  report 0 "partition database" "cannot read $port_odb"
+} else {
+  set core [$port getCoreArea]
+  set area 0.0
+  foreach inst [$port getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {$area + [microns $port [$master getWidth]] * [microns $port [$master getHeight]]}]
+  }
+  set core_area [expr {[microns $port [$core dx]] * [microns $port [$core dy]]}]
+  set utilization [expr {100.0 * $area / $core_area}]
+  report [expr {abs($utilization - 52.0) <= 2.0}] "partition utilization" \
+    [format "%.1f%% of a %.0f um2 core, the target is 52 +- 2" $utilization $core_area]
+
+  set wrong {}
+  foreach bterm [$port getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set side [pin_side $port $bterm]
+    set want [expr {[string match lane_* [$bterm getName]] ? "south" : "north"}]
+    if {$side ne $want} { lappend wrong "[$bterm getName] $side" }
+  }
+  report [expr {[llength $wrong] == 0}] "partition pin sides" \
+    "lane pins south, the rest north; [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+  check_orientation $port partition
+  check_keepouts $port partition [setting $port_config MACRO_ROWS_HALO_X] [setting $port_config MACRO_ROWS_HALO_Y]
+  check_layers $port partition $port_config M6
+
+  set first_nets {}
+  for {set i 0} {$i < 8} {incr i} {
+    set bterm [$port findBTerm "test_scan_in\[$i\]"]
+    if {$bterm ne "NULL"} { lappend first_nets [$bterm getNet] }
+  }
+  check_chains $port partition $first_nets
+}
+
+# top
+if {[catch {open_block $top_odb} top]} {
+  report 0 "top database" "cannot read $top_odb"
+} else {
+  set dbu [$top getDbUnitsPerMicron]
+  set ports {}
+  for {set p 0} {$p < 4} {incr p} {
+    set inst [$top findInst u_port$p]
+    if {$inst ne "NULL"} { lappend ports $inst }
+  }
+  set row_ok [expr {[llength $ports] == 4}]
+  set widths {}
+  set channels {}
+  for {set p 1} {$p < [llength $ports]} {incr p} {
+    set west [[lindex $ports [expr {$p - 1}]] getBBox]
+    set east [[lindex $ports $p] getBBox]
+    set gap [microns $top [expr {[$east xMin] - [$west xMax]}]]
+    lappend widths [format %.3f $gap]
+    if {$gap <= 0 || $gap > 10.0 || [$east yMin] != [$west yMin]} { set row_ok 0 }
+    lappend channels [odb::new_Rect [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+  }
+  report $row_ok "top channels" "partitions in port order in one row, channels $widths um, at most 10"
+
+  set wrong {}
+  foreach bterm [$top getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set side [pin_side $top $bterm]
+    if {[regexp {^(lane|fab)([0-3])_} $name -> kind p]} {
+      set want [expr {$kind eq "lane" ? "south" : "north"}]
+      set span [[$top findInst u_port$p] getBBox]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      if {[$box xMin] < [$span xMin] || [$box xMax] > [$span xMax]} { set side "$side outside u_port$p" }
+    } elseif {$name in {clk_port rst_port_n}} {
+      set want north
+    } else {
+      set want west
+    }
+    if {$side ne $want} { lappend wrong "$name $side" }
+  }
+  report [expr {[llength $wrong] == 0}] "top pin sides" \
+    "lane south and fab north within their partition's span, AHB and test west; [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+  check_orientation $top top
+  set port_rotated {}
+  foreach inst $ports { if {[$inst getOrient] ne "R0"} { lappend port_rotated [$inst getName] } }
+  report [expr {[llength $ports] == 4 && [llength $port_rotated] == 0}] "top partition orientation" \
+    "four copies, not R0: [expr {[llength $port_rotated] ? $port_rotated : {none}}]"
+
+  # the partitions' north pins keep 2 um of free space above them
+  set covered {}
+  foreach inst $ports {
+    set north [[$inst getBBox] yMax]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      set box [$iterm getBBox]
+      if {[$box yMax] < $north} continue
+      set above [odb::new_Rect [$box xMin] $north [$box xMax] [expr {$north + 2 * $dbu}]]
+      foreach macro [$top getInsts] {
+        if {[[$macro getMaster] isBlock] && $macro ne $inst && [overlaps [$macro getBBox] $above]} {
+          lappend covered "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  report [expr {[llength $covered] == 0}] "top north pins" \
+    "[llength $covered] partition pins under a macro [lrange $covered 0 4]"
+
+  check_keepouts $top top [setting $top_config MACRO_ROWS_HALO_X] [setting $top_config MACRO_ROWS_HALO_Y] $channels
+  check_layers $top top $top_config M7
+
+  # M7 reservation: bands over the whole height, a third of the tracks
+  set m7 [[$top getTech] findLayer M7]
+  set die [$top getDieArea]
+  set bands {}
+  foreach obstruction [$top getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7} continue
+    if {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} { lappend bands [list [$box xMin] [$box xMax]] }
+  }
+  set pitch [$m7 getPitchX]
+  set tracks [expr {[$die dx] / $pitch}]
+  set blocked 0
+  set grid [$top findTrackGrid $m7]
+  foreach x [$grid getGridX] {
+    foreach band $bands {
+      if {$x >= [lindex $band 0] && $x <= [lindex $band 1]} { incr blocked; break }
+    }
+  }
+  set share [expr {$tracks > 0 ? double($blocked) / [llength [$grid getGridX]] : 0}]
+  report [expr {$share >= 1.0 / 3.0}] "top M7 reservation" \
+    [format "%d bands over the whole block hold %d of %d M7 tracks (%.1f%%), at least a third" \
+      [llength $bands] $blocked [llength [$grid getGridX]] [expr {100 * $share}]]
+
+  set first_nets {}
+  for {set i 0} {$i < 8} {incr i} {
+    set net "NULL"
+    foreach iterm [[$top findInst u_port3] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "test_scan_out\[$i\]"} { set net [$iterm getNet] }
+    }
+    if {$net ne "NULL"} { lappend first_nets $net }
+  }
+  check_chains $top top $first_nets
+}
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} { exit 1 }
