@@ -740,6 +740,17 @@ module gbx_tb;
     end
   endtask
 
+  // capture edge no later than the deadline, then shift out every MBIST register
+  task automatic capture_mbist(input realtime deadline, output logic [127:0] seen);
+    if (deadline - $realtime < 25.0) begin
+      fail($sformatf("mbist capture due at %0t ns cannot be taken in time", deadline));
+    end else begin
+      #(deadline - $realtime - 20.0);
+    end
+    wrapper_pulse(0, 1);
+    wrapper_shift(0, 44, '0, seen);
+  endtask
+
   // runs
   task automatic run_saturation();
     real lowest;
@@ -1021,6 +1032,8 @@ module gbx_tb;
   endtask
 
   task automatic run_pool();
+    int lone_order [6];
+    lone_order = '{0, 1, 2, 1, 3, 3};
     `ALL_TX(credit_delay = 16)
     `ALL_TX(ready_mode = 1)
     `ALL_TX(underrun_fatal = 1)
@@ -1071,6 +1084,32 @@ module gbx_tb;
     wait_cycles(400);
     while (!(u_tx0.idle && u_tx1.idle && u_tx2.idle && u_tx3.idle) && port_cycle < 14000) begin
       wait_cycles(16);
+    end
+    quiesce(2000);
+    check_counters(1);
+
+    // shares around Q = 128 with J = 15: S = 129, 128, 127 and 130 on ports 0 to 3
+    add_packet(0, 0, 151, 151 * 64 - 10, RATE_100, -1, 0, 0, 1);
+    add_packet(1, 0, 150, 150 * 64 - 10, RATE_100, -1, 0, 0, 1);
+    add_packet(2, 0, 149, 149 * 64 - 10, RATE_100, -1, 0, 0, 1);
+    add_packet(3, 0, 152, 152 * 64 - 10, RATE_100, -1, 0, 0, 1);
+    `ALL_RX(traffic = 1)
+    wait_cycles(400);
+    while (!(u_tx0.idle && u_tx1.idle && u_tx2.idle && u_tx3.idle) && port_cycle < 18000) begin
+      wait_cycles(16);
+    end
+    quiesce(2000);
+
+    // one reservation at a time, in the order 0, 1, 2, 1, 3, 3, so that an odd port is
+    // granted at every distance from the port granted before it. Each packet is longer than
+    // its queue, so it cannot finish without its segment.
+    foreach (lone_order[i]) begin
+      add_packet(lone_order[i], 0, 132, 0, RATE_200, -1, 0, 0, 1);
+      wait_cycles(100);
+      while (!(u_tx0.idle && u_tx1.idle && u_tx2.idle && u_tx3.idle) && port_cycle < 24000) begin
+        wait_cycles(16);
+      end
+      wait_cycles(32);
     end
     quiesce(2000);
     check_counters(1);
@@ -1366,6 +1405,7 @@ module gbx_tb;
     logic [127:0] seen;
     logic [127:0] unused;
     logic [63:0]  pattern;
+    realtime      start_ns;
     power_on();
 
     test_wrstn = 0;
@@ -1396,11 +1436,18 @@ module gbx_tb;
     check_mbist(seen, 0);
     wrapper_shift(0, 44, mbist_start_stream(), unused);
     wrapper_pulse(0, 0);
-    repeat (6) @(negedge tck);
-    wrapper_pulse(0, 1);
-    wrapper_shift(0, 44, '0, seen);
+    start_ns = $realtime - 5.0;
+
+    // March C- writes each word five times and touches it ten times, so a bank macro with
+    // one write port needs 5 x 128 cycles and a pool macro with one port 10 x 256. Each
+    // capture is taken before 90% of that time has passed.
+    capture_mbist(start_ns + 0.9 * 5.0 * 128.0 * 2.0 * port_half, seen);
     check_mbist(seen, 0);
-    #(4000.0 * 2.0 * port_half);
+    capture_mbist(start_ns + 0.9 * 10.0 * 256.0 * 2.0 * port_half, seen);
+    if (seen[0] !== 1'b0) begin
+      fail("mbist of top: done before 10 x 256 cycles of clk_port");
+    end
+    #(start_ns + 4500.0 * 2.0 * port_half - $realtime);
     wrapper_pulse(0, 1);
     wrapper_shift(0, 44, '0, seen);
     check_mbist(seen, 1);
