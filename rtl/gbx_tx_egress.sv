@@ -76,6 +76,10 @@ module gbx_tx_egress (
 
   assign advance = !wbr_hold_out && (start || (link_next && lane_tx_ready));
 
+  // calendar position and head slot of this cycle, kept one-hot
+  logic [3:0] here_now;
+  logic [3:0] head_pick;
+
   // beat slots
   logic [517:0] slot_beat [4];
   logic [3:0]   slot_full;
@@ -84,7 +88,6 @@ module gbx_tx_egress (
   logic [2:0]   ring_count [4];
   logic         fill_valid;
   logic [1:0]   fill_slot;
-  logic [1:0]   head_slot;
   logic         consume;
 
   always_ff @(posedge clk) begin
@@ -120,19 +123,31 @@ module gbx_tx_egress (
         slot_full[e] <= 1'b0;
       end else if (fill_valid && fill_slot == 2'(e)) begin
         slot_full[e] <= 1'b1;
-      end else if (consume && head_slot == 2'(e)) begin
+      end else if (consume && head_pick[e]) begin
         slot_full[e] <= 1'b0;
       end
     end
   end
+
+  logic [1:0] next_head [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_ring
     logic issue_here;
     logic consume_here;
 
     assign issue_here   = read_issue && (read_sub == 2'(s));
-    assign consume_here = consume && (calendar == 2'(s));
+    assign consume_here = consume && here_now[s];
     assign room[s]      = (ring_count[s] < ring_depth);
+
+    always_comb begin
+      if (flush) begin
+        next_head[s] = '0;
+      end else if (consume_here) begin
+        next_head[s] = (ring_head[s] + 2'd1) & ring_mask;
+      end else begin
+        next_head[s] = ring_head[s];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
@@ -143,9 +158,7 @@ module gbx_tx_egress (
         if (issue_here) begin
           ring_tail[s] <= (ring_tail[s] + 2'd1) & ring_mask;
         end
-        if (consume_here) begin
-          ring_head[s] <= (ring_head[s] + 2'd1) & ring_mask;
-        end
+        ring_head[s]  <= next_head[s];
         ring_count[s] <= ring_count[s] + 3'(issue_here) - 3'(consume_here);
       end
     end
@@ -159,10 +172,22 @@ module gbx_tx_egress (
   logic         head_ready;
   logic         head_half;
 
-  assign head_slot  = slot_index(breakout, calendar, ring_head[calendar]);
-  assign head_ready = slot_full[head_slot];
-  assign {head_err, head_eop, head_valid, head_data} = slot_beat[head_slot];
-  assign head_half  = (head_valid != 2'b11);
+  always_comb begin
+    head_ready = 1'b0;
+    head_data  = '0;
+    head_valid = '0;
+    head_eop   = 1'b0;
+    head_err   = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      head_ready = head_ready | (slot_full[e] & head_pick[e]);
+      head_data  = head_data | (slot_beat[e][513:0] & {514{head_pick[e]}});
+      head_valid = head_valid | (slot_beat[e][515:514] & {2{head_pick[e]}});
+      head_eop   = head_eop | (slot_beat[e][516] & head_pick[e]);
+      head_err   = head_err | (slot_beat[e][517] & head_pick[e]);
+    end
+  end
+
+  assign head_half = (head_valid != 2'b11);
 
   // per sub-port leftover block, marker count and packet state
   logic [256:0] left_block [4];
@@ -171,6 +196,8 @@ module gbx_tx_egress (
   logic [3:0]   left_err;
   logic [3:0]   in_packet;
   logic [17:0]  gap  [4];
+  logic [3:0]   gap_zero;
+  logic [3:0]   gap_one;
   logic [4:0]   lane [4];
 
   logic [256:0] cur_left;
@@ -183,15 +210,23 @@ module gbx_tx_egress (
   logic         mark_first;
   logic         mark_second;
 
-  assign cur_left       = left_block[calendar];
-  assign cur_left_valid = left_valid[calendar];
-  assign cur_left_eop   = left_eop[calendar];
-  assign cur_left_err   = left_err[calendar];
-  assign cur_in_packet  = in_packet[calendar];
-  assign cur_gap        = gap[calendar];
-  assign cur_lane       = lane[calendar];
-  assign mark_first     = (cur_gap == 18'd0);
-  assign mark_second    = (cur_gap == 18'd1);
+  always_comb begin
+    cur_left = '0;
+    cur_gap  = '0;
+    cur_lane = '0;
+    for (int s = 0; s < 4; s++) begin
+      cur_left = cur_left | (left_block[s] & {257{here_now[s]}});
+      cur_gap  = cur_gap | (gap[s] & {18{here_now[s]}});
+      cur_lane = cur_lane | (lane[s] & {5{here_now[s]}});
+    end
+  end
+
+  assign cur_left_valid = |(left_valid & here_now);
+  assign cur_left_eop   = |(left_eop & here_now);
+  assign cur_left_err   = |(left_err & here_now);
+  assign cur_in_packet  = |(in_packet & here_now);
+  assign mark_first     = |(gap_zero & here_now);
+  assign mark_second    = |(gap_one & here_now);
 
   // block positions
   source_t source0;
@@ -303,7 +338,43 @@ module gbx_tx_egress (
   assign underrun      = (source0 == P_UNDER) || (source1 == P_UNDER);
   assign new_left      = placed_first && !head_half && !placed_second;
   assign consume       = advance && placed_first;
-  assign lane_gap      = (cur_lane >= last_lane) ? last_gap : spacing;
+
+  // marker flags of the next visit, decoded from the current gap so they need not wait for next_gap
+  logic lane_wrap;
+  logic spacing_one;
+  logic spacing_two;
+  logic spacing_three;
+  logic last_gap_one;
+  logic last_gap_two;
+  logic last_gap_three;
+  logic next_zero;
+  logic next_one;
+
+  assign lane_wrap      = (cur_lane >= last_lane);
+  assign spacing_one    = (spacing == 18'd1);
+  assign spacing_two    = (spacing == 18'd2);
+  assign spacing_three  = (spacing == 18'd3);
+  assign last_gap_one   = (last_gap == 18'd1);
+  assign last_gap_two   = (last_gap == 18'd2);
+  assign last_gap_three = (last_gap == 18'd3);
+
+  always_comb begin
+    if (source0 == P_MARK) begin
+      next_zero = lane_wrap ? last_gap_two : spacing_two;
+      next_one  = lane_wrap ? last_gap_three : spacing_three;
+    end else if (source1 == P_MARK) begin
+      next_zero = lane_wrap ? last_gap_one : spacing_one;
+      next_one  = lane_wrap ? last_gap_two : spacing_two;
+    end else if (source1 == P_ABSENT) begin
+      next_zero = mark_second;
+      next_one  = (cur_gap == 18'd2);
+    end else begin
+      next_zero = (cur_gap == 18'd2);
+      next_one  = (cur_gap == 18'd3);
+    end
+  end
+
+  assign lane_gap = lane_wrap ? last_gap : spacing;
 
   always_comb begin
     if (source0 == P_MARK) begin
@@ -315,7 +386,7 @@ module gbx_tx_egress (
     end else begin
       next_gap = cur_gap - 18'd2;
     end
-    next_lane = (cur_lane >= last_lane) ? 5'd0 : cur_lane + 5'd1;
+    next_lane = lane_wrap ? 5'd0 : cur_lane + 5'd1;
 
     if (placed_second) begin
       next_in_packet = !head_eop;
@@ -332,7 +403,7 @@ module gbx_tx_egress (
     logic here;
     logic left_clk;
 
-    assign here = advance && (calendar == 2'(s));
+    assign here = advance && here_now[s];
 
     gbx_clock_gate u_left_gate (
       .clk        (clk),
@@ -356,6 +427,8 @@ module gbx_tx_egress (
         left_err[s]   <= 1'b0;
         in_packet[s]  <= 1'b0;
         gap[s]        <= '0;
+        gap_zero[s]   <= 1'b1;
+        gap_one[s]    <= 1'b0;
         lane[s]       <= '0;
       end else if (here) begin
         if (new_left) begin
@@ -367,6 +440,8 @@ module gbx_tx_egress (
         end
         in_packet[s] <= next_in_packet;
         gap[s]       <= next_gap;
+        gap_zero[s]  <= next_zero;
+        gap_one[s]   <= next_one;
         if (marked) begin
           lane[s] <= next_lane;
         end
@@ -374,19 +449,35 @@ module gbx_tx_egress (
         left_valid[s] <= 1'b0;
         in_packet[s]  <= 1'b0;
         gap[s]        <= '0;
+        gap_zero[s]   <= 1'b1;
+        gap_one[s]    <= 1'b0;
         lane[s]       <= '0;
       end
     end
   end
 
   // calendar
+  logic [1:0] next_calendar;
+
+  always_comb begin
+    if (advance) begin
+      next_calendar = (calendar + 2'd1) & calendar_mask;
+    end else if (flush) begin
+      next_calendar = '0;
+    end else begin
+      next_calendar = calendar;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      calendar <= '0;
-    end else if (advance) begin
-      calendar <= (calendar + 2'd1) & calendar_mask;
-    end else if (flush) begin
-      calendar <= '0;
+      calendar  <= '0;
+      here_now  <= 4'b0001;
+      head_pick <= 4'b0001;
+    end else begin
+      calendar  <= next_calendar;
+      here_now  <= 4'(1) << next_calendar;
+      head_pick <= 4'(1) << slot_index(breakout, next_calendar, next_head[next_calendar]);
     end
   end
 

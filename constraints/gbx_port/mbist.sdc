@@ -36,8 +36,9 @@ source /opt/signoff/sdc.tcl
 # and 520 + 130 = 650 ps for the fabric ports. Pool, configuration, status and
 # the distributed reset are registered on both sides, so each side takes
 # 470 ps of the period. Test ports run partition to partition along the
-# serial and scan chains, so each side takes half the tck period, which leaves
-# the top 2000 ps beyond its own pins' 3000 ps.
+# serial and scan chains, so each side takes 4000 ps of the tck period. That
+# leaves 2000 ps for a path straight through the partition (the serial output
+# multiplexer) and the top 1000 ps beyond its own pins' 3000 ps.
 
 # lane interface
 set lane_clock [at_mean_arrival clk_port]
@@ -70,9 +71,9 @@ set_output_delay {*}$top_clock -min 0 $top_outputs
 set test_clock [at_mean_arrival tck]
 set test_inputs [get_ports -filter "direction == input" test_*]
 set test_outputs [get_ports -filter "direction == output" test_*]
-set_input_delay {*}$test_clock -max 5000 $test_inputs
+set_input_delay {*}$test_clock -max 4000 $test_inputs
 set_input_delay {*}$test_clock -min 0 $test_inputs
-set_output_delay {*}$test_clock -max 5000 $test_outputs
+set_output_delay {*}$test_clock -max 4000 $test_outputs
 set_output_delay {*}$test_clock -min 0 $test_outputs
 
 # tck into clk_port

@@ -26,10 +26,10 @@ set_load 10 [get_ports -filter "direction == output" {fab_* pool_* sts_*}]
 
 source /opt/signoff/sdc.tcl
 
-# Every port runs on tck here, and each side of a partition pin takes half
-# the tck period, as the test ports do in the functional modes.
+# Every port runs on tck here, and each side of a partition pin takes
+# 4000 ps of the tck period, as the test ports do in the functional modes.
 set test_clock [at_mean_arrival tck]
-set_input_delay {*}$test_clock -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$test_clock -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$test_clock -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$test_clock -max 5000 [all_outputs]
+set_output_delay {*}$test_clock -max 4000 [all_outputs]
 set_output_delay {*}$test_clock -min 0 [all_outputs]
