@@ -56,6 +56,8 @@ for net in block.getNets():
 # pins drawn a micron deep, so that they show at this scale
 depth = block.getDbUnitsPerMicron()
 for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
             layer = box.getTechLayer().getName()
