@@ -60,3 +60,48 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# The partition's own port budgets, derived in the specification from the
+# top's: the top's budget plus its own wire and buffers to the partition pin
+# (lane 330 + 70 ps, fabric 520 + 130 ps), registers on both sides of the
+# pool, configuration, status and reset pins (470 ps a side), and 4000 ps a
+# side of tck for the test pins.
+[[timing.port]]
+name = ["lane*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["fab*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["pool_*", "cfg_*", "sts_*", "rst_port_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["test_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["fab*", "pool_*", "sts_*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
