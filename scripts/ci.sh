@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# continuous integration: bench, mutants, partition flow through global
-# placement, early constraint checks and the floorplan check
+# continuous integration: bench and mutants at both levels, the partition's
+# flow through placement, the top through its floorplan, early constraint
+# checks at both levels and the floorplan check
 
 set -u
 cd "$(dirname "$0")/.."
@@ -25,13 +26,24 @@ step() {
   fi
 }
 
+# a sign-off run passes when its verdict is PASS, OPEN (all misses listed) or
+# PARTIAL (checks left out on purpose)
 signoff_step() {
   local out=$1
   shift
   signoff run "$@" --out "$out" > "$out.log" 2>&1
   local status=$?
-  tail -n 25 "$out.log"
-  grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$out.log" && [ $status -eq 0 ]
+  grep -E '^(PASS|FAIL|ERROR|OPEN)|^ +(fail|error)|^SIGNOFF' "$out.log" | head -n 60
+  [ $status -eq 0 ] && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$out.log"
+}
+
+flow_step() {
+  local log=$1
+  shift
+  "$@" > "$log" 2>&1
+  local status=$?
+  grep -E 'ERROR|FLW-08|Elapsed time' "$log" | tail -n 20
+  return $status
 }
 
 mkdir -p build/ci
@@ -39,11 +51,28 @@ mkdir -p build/ci
 step lock signoff lock
 step bench-gbx_port signoff_step build/ci/bench-gbx_port signoff/gbx_port.toml --only lock,design,bench
 step bench-gbx_top signoff_step build/ci/bench-gbx_top signoff/gbx_top.toml --only lock,design,bench
-step mutants-gbx_port signoff_step build/ci/mutants-gbx_port signoff/gbx_port.toml --only mutants -j 8
-step flow-gbx_port make port-gpl NUM_CORES=8
-step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_3_place_gp.odb
-step early-gbx_top signoff_step build/ci/early-gbx_top signoff/gbx_top.toml --early build/gbx_top/results/1_synth.v
-step floorplan-check make check-floorplan
+
+# the mutants run beside the flow: 6 threads for them, 8 for the flow
+( signoff run signoff/gbx_port.toml --only mutants -j 6 --out build/ci/mutants-gbx_port \
+    > build/ci/mutants-gbx_port.log 2>&1
+  signoff run signoff/gbx_top.toml --only mutants -j 6 --out build/ci/mutants-gbx_top \
+    > build/ci/mutants-gbx_top.log 2>&1 ) &
+mutants_pid=$!
+
+step flow-gbx_port flow_step build/ci/flow-gbx_port.log make port-synth port-floorplan port-place port-abstract
+step flow-gbx_top flow_step build/ci/flow-gbx_top.log make top-synth top-floorplan
+step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb
+step early-gbx_top signoff_step build/ci/early-gbx_top signoff/gbx_top.toml --early build/gbx_top/results/2_floorplan.odb
+step floorplan-check env TOP_ODB=build/gbx_top/results/2_floorplan.odb make check-floorplan
+
+wait $mutants_pid
+mutants_result() {
+  local log=$1
+  grep -E '^(PASS|FAIL|ERROR)|^ +fail|^SIGNOFF' "$log" | head -n 20
+  grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log"
+}
+step mutants-gbx_port mutants_result build/ci/mutants-gbx_port.log
+step mutants-gbx_top mutants_result build/ci/mutants-gbx_top.log
 
 echo "ci time: $(( $(date +%s) - start_all )) s"
 for name in "${failures[@]}"; do

@@ -1,0 +1,53 @@
+====
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the SS corner
+with 5% derates, 10% on the typical-only macros and 28 ps of setup
+uncertainty, so every figure that includes a macro is an estimate. Hold is
+at the FF corner. Overflow and DRC count are blank for runs that stopped
+before global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold violations
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - port-1
+     - ``gbx_port``
+     - placement
+     - +1.7 (``clk_port``), -135 (``tck``)
+     - -135
+     - 5
+     -
+     -
+     - 9,706
+     - gbx_port_place.rst
+   * - port-1 trial
+     - ``gbx_port``
+     - global route
+     - -72
+     - -12,100
+     -
+     - 0
+     -
+     - 9,706
+     - gbx_port_place.rst
+   * - port-2
+     - ``gbx_port``
+     - placement
+     - -2.25
+     - -3.9
+     - 4
+     -
+     -
+     - 9,584
+     - gbx_port_place.rst
