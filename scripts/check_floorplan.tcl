@@ -9,6 +9,7 @@ proc input {name default} {
   return [file join $::root $default]
 }
 set port_odb [input PORT_ODB build/gbx_port/results/3_place.odb]
+set port_synth_odb [input PORT_SYNTH_ODB build/gbx_port/results/1_synth.odb]
 set top_odb [input TOP_ODB build/gbx_top/results/3_place.odb]
 set port_config [input PORT_CONFIG flow/gbx_port/config.mk]
 set top_config [input TOP_CONFIG flow/gbx_top/config.mk]
@@ -51,6 +52,16 @@ proc box_text {block box} {
 
 proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+proc cell_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {$area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+  }
+  return $area
 }
 
 proc is_physical {master} {
@@ -198,17 +209,20 @@ proc check_layers {block level config max_layer} {
 if {[catch {open_block $port_odb} port]} {
   report 0 "partition database" "cannot read $port_odb"
 } else {
+  # Utilization is the synthesized netlist's area, macros included, over the
+  # core, as the flow's CORE_UTILIZATION counts it. The placed density, after
+  # scan flops, taps and repair buffers, is printed beside it.
+  set placed_area [cell_area $port]
   set core [$port getCoreArea]
-  set area 0.0
-  foreach inst [$port getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
-    set area [expr {$area + [microns $port [$master getWidth]] * [microns $port [$master getHeight]]}]
-  }
   set core_area [expr {[microns $port [$core dx]] * [microns $port [$core dy]]}]
-  set utilization [expr {100.0 * $area / $core_area}]
-  report [expr {abs($utilization - 52.0) <= 2.0}] "partition utilization" \
-    [format "%.1f%% of a %.0f um2 core, the target is 52 +- 2" $utilization $core_area]
+  if {[catch {open_block $port_synth_odb} synthesized]} {
+    report 0 "partition utilization" "cannot read $port_synth_odb"
+  } else {
+    set utilization [expr {100.0 * [cell_area $synthesized] / $core_area}]
+    report [expr {abs($utilization - 52.0) <= 2.0}] "partition utilization" \
+      [format "%.1f%% of a %.0f um2 core at synthesis, the target is 52 +- 2; %.1f%% placed" \
+        $utilization $core_area [expr {100.0 * $placed_area / $core_area}]]
+  }
 
   set wrong {}
   foreach bterm [$port getBTerms] {
@@ -283,6 +297,10 @@ if {[catch {open_block $top_odb} top]} {
 
   # the partitions' north pins keep 2 um of free space above them
   set covered {}
+  set blocks {}
+  foreach macro [$top getInsts] {
+    if {[[$macro getMaster] isBlock]} { lappend blocks $macro }
+  }
   foreach inst $ports {
     set north [[$inst getBBox] yMax]
     foreach iterm [$inst getITerms] {
@@ -290,8 +308,8 @@ if {[catch {open_block $top_odb} top]} {
       set box [$iterm getBBox]
       if {[$box yMax] < $north} continue
       set above [odb::new_Rect [$box xMin] $north [$box xMax] [expr {$north + 2 * $dbu}]]
-      foreach macro [$top getInsts] {
-        if {[[$macro getMaster] isBlock] && $macro ne $inst && [overlaps [$macro getBBox] $above]} {
+      foreach macro $blocks {
+        if {$macro ne $inst && [overlaps [$macro getBBox] $above]} {
           lappend covered "[$inst getName]/[[$iterm getMTerm] getName]"
         }
       }
@@ -334,7 +352,12 @@ if {[catch {open_block $top_odb} top]} {
     }
     if {$net ne "NULL"} { lappend first_nets $net }
   }
-  check_chains $top top $first_nets
+  # CI stops the top at its floorplan, before the chains are stitched
+  if {[info exists ::env(TOP_UNSTITCHED)] && $::env(TOP_UNSTITCHED) eq "1"} {
+    puts "SKIP top scan chains: the top database is from before stitching; the chains are judged on the placed top"
+  } else {
+    check_chains $top top $first_nets
+  }
 }
 
 puts "$passed passed, $failed failed"

@@ -63,7 +63,7 @@ step flow-gbx_port flow_step build/ci/flow-gbx_port.log make port-synth port-flo
 step flow-gbx_top flow_step build/ci/flow-gbx_top.log make top-synth top-floorplan
 step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb
 step early-gbx_top signoff_step build/ci/early-gbx_top signoff/gbx_top.toml --early build/gbx_top/results/2_floorplan.odb
-step floorplan-check env TOP_ODB=build/gbx_top/results/2_floorplan.odb make check-floorplan
+step floorplan-check env TOP_ODB=build/gbx_top/results/2_floorplan.odb TOP_UNSTITCHED=1 make check-floorplan
 
 wait $mutants_pid
 mutants_result() {
