@@ -125,10 +125,14 @@ set_false_path -hold -to $mbist_syncs
 set_max_delay -ignore_clock_latency 10000 -to [get_pins */SI]
 set_false_path -hold -to [get_pins */SI]
 
-# The scan inputs reach clk_port registers inside the copies only in the test
-# modes. The paths are bounded to one tck period and not held.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports test_scan_in*] -to [get_clocks clk_port]
-set_false_path -hold -from [get_ports test_scan_in*] -to [get_clocks clk_port]
+# The copies' scan inputs reach their clk_port registers, and their bypass
+# registers from the copy before, only in the test modes. These links between
+# tck and clk_port are bounded to one tck period and not held.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks tck] -through [get_pins {u_port*/test_scan_in[*]}] -to [get_clocks clk_port]
+set_false_path -hold -from [get_clocks tck] -through [get_pins {u_port*/test_scan_in[*]}] -to [get_clocks clk_port]
+# The links from clk_port chain ends into tck bypass registers, as above.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_port] -through [get_pins {u_port*/test_scan_in[*]}] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk_port] -through [get_pins {u_port*/test_scan_in[*]}] -to [get_clocks tck]
 # The top's chain ends reach the scan outputs, bounded and not held as above.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks {clk_port clk_fab}] -to [get_ports test_scan_out*]
 set_false_path -hold -from [get_clocks {clk_port clk_fab}] -to [get_ports test_scan_out*]

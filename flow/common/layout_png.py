@@ -6,11 +6,12 @@ import numpy as np
 import odb
 
 database_file, png_file = sys.argv[1:3]
+pixels_per_micron = float(sys.argv[3]) if len(sys.argv) > 3 else 10.0
 database = odb.dbDatabase.create()
 odb.read_db(database, database_file)
 block = database.getChip().getBlock()
 die = block.getDieArea()
-scale = 10.0 / block.getDbUnitsPerMicron()  # ten pixels a micron
+scale = pixels_per_micron / block.getDbUnitsPerMicron()
 width = int(die.dx() * scale) + 1
 height = int(die.dy() * scale) + 1
 image = np.full((height, width, 3), 255, dtype=np.uint8)

@@ -51,9 +51,12 @@ export SCAN_TEST_CLOCK = tck
 export SCAN_TOP_ANCHORS = *chain_top_end*
 export SCAN_SYNC_FIRST = sync.*stage.*\[0\]
 
-# placement
+# placement: the strip's cells are few and spread, and the copies' macro
+# obstructions make the placer's congestion estimate meaningless over them
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair.tcl
 
 # routing: signals up to M7, M8 and M9 carry the grid only
 export MAX_ROUTING_LAYER = M7

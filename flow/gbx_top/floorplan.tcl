@@ -1,11 +1,12 @@
 source $::env(FLOW_LEVEL)/outline.tcl
 
-# The anchors were kept from the floorplan's unbuffering. From here on the
-# repair must be free to buffer the nets into them, which dont_touch forbids
+# The anchors stay dont_touch until the chains are stitched after global
+# placement, so the nets into them stay unbuffered until then too: the
+# timing-driven placement cannot buffer a net into a dont_touch cell
 # (RSZ-3006).
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match $::env(SCAN_TOP_ANCHORS) [$inst getName]]} {
-    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 1
   }
 }
 

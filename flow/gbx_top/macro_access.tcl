@@ -24,6 +24,9 @@ if {$unconnected} { error "$unconnected macro supply pins off the grid" }
 # without one (DRT-0073). Standard cells are left out of this in-memory copy
 # to keep the analysis short.
 set pins 0
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {

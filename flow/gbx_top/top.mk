@@ -28,5 +28,7 @@ top-floorplan: | $(TOP_RESULTS)/1_synth.odb
 $(TOP_RESULTS)/2_floorplan.odb:
 	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-floorplan
 
+# the repaired placement stands as the stage's result
 top-place: | $(TOP_RESULTS)/2_floorplan.odb
-	$(TOP_FLOW) do-place
+	$(TOP_FLOW) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
