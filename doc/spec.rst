@@ -849,6 +849,16 @@ A partition is about 125 by 108 um, 13,500 um\ :sup:`2`. About 4,500 um\
 :sup:`2` of cells and 2,528 um\ :sup:`2` of macros (9 x 8.36 x 33.6) give
 52% utilization counting macros.
 
+Utilization is counted as the flow's CORE_UTILIZATION counts it: the
+synthesized netlist's cell area with the macros, over the core area. The
+first synthesis gave about 5,600 um\ :sup:`2` of cells, more than the plan's
+estimate, so the outline was set from it at the plan's aspect ratio: a die of
+137.1 by 118.8 um with a core of 15,740 um\ :sup:`2` (51.6% utilization at
+synthesis). Scan flops, taps and repair buffers raise the placed density to
+about 61%. The bank row then lies between 51.8 and 85.4 um, with a south band
+of 50.8 um and a north band of 32.3 um. The top's outline follows from the
+partition's: 579.5 by 221.9 um.
+
 The north edge carries about 2,200 signal pins: fabric transmit 540,
 fabric receive 523, pool 1,052, configuration 68, status 8, test 25 and
 clocks and reset 3, 2,219 in all. At two-track pitch on M3 (72 nm) and M5

@@ -51,3 +51,13 @@ before global and detailed routing.
      -
      - 9,584
      - gbx_port_place.rst
+   * - top-1
+     - ``gbx_top``
+     - placement
+     - met (0)
+     - 0
+     - 0
+     -
+     -
+     - 75,232
+     - gbx_top_place.rst
