@@ -101,7 +101,7 @@ var
   -- cheap; a function of the rest of the state, so they add no states
   allowed : array [part_t] of array [event_t] of boolean;
 
--- helpers
+-- utility functions
 
 procedure clear_client(p : part_t);
 begin
