@@ -38,7 +38,13 @@ items, the scan chains left for the placed top).
      - met
      - 0
 
-Placement ended with no setup and no hold violation. The top's own logic is
+Placement ended with no setup and no hold violation. These figures rest on a
+copy of the partition's views in which the ``clk_port`` latency (2.7 to
+5.4 ns, taken from the partition's unbuilt clock net) was set to zero; with
+the views as written, every partition pin misses by about 2.5 ns. A short
+global route of this placement (two overflow-repair iterations) left about
+172,000 overflow, worst around the pool macros, so the strip is not yet
+shown to be routable. The top's own logic is
 22,398 cells after synthesis and 33,377 standard cells placed, 12,202 of them
 buffers on the strip's long wires and at the ports, plus 5,849 tap cells.
 SLVT cells are 5.7% of the standard cells. Cell area is 75,232 um2 with the

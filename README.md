@@ -35,7 +35,7 @@ that rest on the typical-only SRAM views are estimates.
 | Top's own size | 18,000 planned, 36,000 ceiling | 22,398 after synthesis, 33,377 placed standard cells (12,202 of them buffers) | run top-1, runs/gbx_top_place.rst |
 | Partition utilization | 52% | 51.6% at synthesis in a 137.1 by 118.8 um outline (60.4% placed) | run port-2, `make check-floorplan` |
 | Placed setup at SS, partition | WNS no worse than -47 ps | -2.25 ps (TNS -3.9 ps) | run port-2, runs/gbx_port_place.rst |
-| Placed setup at SS, top | WNS no worse than -47 ps | met (WNS 0, -10.4 ps before repair), no hold violation | run top-1, runs/gbx_top_place.rst |
+| Placed setup at SS, top | WNS no worse than -47 ps | met (WNS 0, -10.4 ps before repair), no hold violation, but on a copy of the partition's views with their clock latency zeroed (see below) | run top-1, runs/gbx_top_place.rst |
 | Constraints, both levels | signoff's early checks | partition: all pass; top: lock, taps and sdc pass, two items open (pending list) | `make early` |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
 | SLVT share | at most 35% of cells | 8.9% partition, 5.7% top, at placement | runs port-2 and top-1 |
@@ -54,6 +54,16 @@ placed timing target at SS.
 
 Open, each with its figure in `signoff/pending`:
 
+- The top's placed timing rests on a hand-edited copy of the partition's
+  timing views. The views written from the placed partition carry a
+  `clk_port` latency of 2.7 to 5.4 ns from the unbuilt clock net, which makes
+  every partition pin miss by about 2.5 ns at the top; run top-1 used a copy
+  with that latency zeroed. The views must be written from the clock-tree
+  database, or with ideal clocks, before the top's timing counts.
+- The top's routability is unproven: a short global route of the 97.2 um
+  strip left about 172,000 overflow, worst around the pool macros. A taller
+  strip (116.6 um) was tried outside the committed scripts and its global
+  route did not finish.
 - The top's early constraint check fails two items: eight scan-link
   exceptions that match no path in the partition's functional timing view,
   and the partitions' registers without a clock in the shift and capture
