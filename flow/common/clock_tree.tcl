@@ -149,3 +149,201 @@ proc attach_macro_clocks { clock lag buffer } {
     puts "Clock tree: $inst_name on $stages buffers, [format %.1f [get_property [get_pins $pin] arrival_max_rise]] against a target of [format %.1f $target]"
   }
 }
+
+# clock sinks below a net of the tree, through the tree's own buffers
+proc clock_sinks_below { net } {
+  set sinks {}
+  if { $net == "NULL" } {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(clkbuf_|clkload|delaybuf_)} [$inst getName]] } {
+      set output [$inst findITerm Y]
+      if { $output != "NULL" } {
+        lappend sinks {*}[clock_sinks_below [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# mean late arrival at a list of clock pins (odb terminals)
+proc mean_sink_arrival { iterms } {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    if { $arrival ne "" } {
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return ""
+  }
+  return [expr { $total / $count }]
+}
+
+# The tree builder balances each clock gate's branch on its own and gives the
+# gate's clock pin no weight for the branch below it, so the registers behind
+# different gates arrive tens of picoseconds apart, and every path between
+# them needs hold buffers. Each gate whose registers arrive early gets a
+# chain of buffers ahead of its clock pin, lengthened until its registers'
+# mean comes within tolerance of the latest group's mean. The registers on
+# the ungated tree form one group of their own.
+proc balance_gated_clocks { root_net buffer tolerance } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [$block findNet $root_net]
+  if { $root == "NULL" } {
+    utl::error FLW 811 "no clock net $root_net to balance"
+  }
+  set gates {}
+  set ungated {}
+  foreach iterm [clock_sinks_below $root] {
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    } elseif { ![[$inst getMaster] isBlock] } {
+      lappend ungated $iterm
+    }
+  }
+  estimate_parasitics -placement
+  set target [mean_sink_arrival $ungated]
+  set sinks_of {}
+  foreach gate $gates {
+    set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+    dict set sinks_of [$gate getName] $sinks
+    set mean [mean_sink_arrival $sinks]
+    if { $mean ne "" && ($target eq "" || $mean > $target) } {
+      set target $mean
+    }
+  }
+  puts "Clock tree: [llength $gates] gates, registers balanced to a mean of [format %.1f $target]"
+  set stages_of {}
+  for { set round 0 } { $round < 12 } { incr round } {
+    set added 0
+    foreach gate $gates {
+      set name [$gate getName]
+      set mean [mean_sink_arrival [dict get $sinks_of $name]]
+      if { $mean eq "" || $mean >= $target - $tolerance } {
+        continue
+      }
+      set index [llength [dict keys $stages_of]]
+      if { [dict exists $stages_of $name] } {
+        lassign [dict get $stages_of $name] index stages
+      } else {
+        set stages 0
+      }
+      set clock_pin [$gate findITerm CLK]
+      set input [$clock_pin getNet]
+      lassign [$gate getLocation] x y
+      set stage [odb::dbInst_create $block $master clkbuf_gate_${index}_$stages]
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_gate_${index}_$stages]
+      $output setSigType CLOCK
+      $clock_pin disconnect
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      $clock_pin connect $output
+      dict set stages_of $name [list $index [expr { $stages + 1 }]]
+      incr added
+    }
+    if { $added == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach gate $gates {
+    set name [$gate getName]
+    set stages [expr { [dict exists $stages_of $name] ? [lindex [dict get $stages_of $name] 1] : 0 }]
+    puts "Clock tree: $name on $stages buffers, registers at [format %.1f [mean_sink_arrival [dict get $sinks_of $name]]]"
+  }
+}
+
+# insertion delay of a hardened block's clock pin from its Liberty view: the
+# first max_clock_tree_path of the pin, rise
+proc liberty_insertion_delay { liberty_file pin_name } {
+  set stream [open $liberty_file]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin_name\")" $text]
+  if { $start < 0 } {
+    set start [string first "pin($pin_name)" $text]
+  }
+  if { $start < 0 } {
+    utl::error FLW 812 "no pin $pin_name in $liberty_file"
+  }
+  set rest [string range $text $start end]
+  if { ![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} \
+         $rest -> delay] } {
+    utl::error FLW 813 "no max_clock_tree_path for $pin_name in $liberty_file"
+  }
+  return $delay
+}
+
+# The top's registers talk to registers inside the copies, whose clock comes
+# the block's insertion delay after its clock pin. A chain of buffers at the
+# root of the top's register tree (after the clock multiplexer) is lengthened
+# until the top's registers arrive, on average, with the copies' registers.
+proc delay_register_root { root_net block_master clock_pin insertion buffer tolerance } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [$block findNet $root_net]
+  if { $root == "NULL" } {
+    utl::error FLW 814 "no clock net $root_net"
+  }
+  set registers {}
+  foreach iterm [clock_sinks_below $root] {
+    set inst [$iterm getInst]
+    if { ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] } {
+      lappend registers $iterm
+    }
+  }
+  set copies {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $block_master } {
+      lappend copies [$inst findITerm $clock_pin]
+    }
+  }
+  if { [llength $copies] == 0 } {
+    utl::error FLW 815 "no instance of $block_master"
+  }
+  estimate_parasitics -placement
+  set target [expr { [mean_sink_arrival $copies] + $insertion }]
+  set driver [$root getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  set stages 0
+  for { set round 0 } { $round < 24 } { incr round } {
+    set mean [mean_sink_arrival $registers]
+    if { $mean >= $target - $tolerance } {
+      break
+    }
+    # the new stage goes between the driver and the chain's first stage
+    set stage [odb::dbInst_create $block $master clkbuf_root_$stages]
+    $stage setLocation [expr { int($x) }] [expr { int($y) }]
+    $stage setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_root_$stages]
+    $output setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$stage findITerm A] connect $root
+    [$stage findITerm Y] connect $output
+    incr stages
+    estimate_parasitics -placement
+  }
+  puts "Clock tree: $stages buffers at the root of $root_net, registers at\
+    [format %.1f [mean_sink_arrival $registers]] against the copies' [format %.1f $target]"
+}

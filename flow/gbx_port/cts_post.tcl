@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Registers behind each clock gate come to the latest group's mean arrival
+# (run port-5: group means 374 to 430 ps at SS, so paths from the receive
+# window's slots to its beat register took chains of five hold buffers).
+# clk_core is the net from the clock multiplexer to the tree.
+balance_gated_clocks clk_core BUFx4f_ASAP7_75t_L 10
+
 # The bank clocks come 30 ps after the registers' mean, which the write
 # data gains. Each ps of lag adds to the 50 ps of hold that every macro
 # input already needs, so the lag stays at half the write path's last miss.
@@ -15,6 +21,11 @@ attach_macro_clocks clk_port 30 BUFx4f_ASAP7_75t_L
 set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
+
+# Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the
+# platform's list of cells not to use bars with the other weak cells: with
+# BUFx2 alone run port-5 took 6,824 buffers after the tree.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 estimate_parasitics -placement
 report_clock_skew -digits 1
