@@ -79,3 +79,60 @@ flat timing.
      - 7 to 9 ``BUFx4f`` each
    * - hold buffers
      - 7,694
+
+Run port-6: gate branches balanced, hold buffers from the kit
+==============================================================
+
+Run port-5's tree (RTL 8c1d5a7) left 7,666 hold buffers in the partition
+after global route, 16% of its cells, and most of them in chains of four
+or five ``BUFx2`` (3,015 ending on ``SI`` pins and 1,868 on ``D`` pins).
+The cause was the skew between clock-gate branches, not inside them: the
+builder builds each gate's branch on its own, and the registers' mean
+arrival per gate ranged from 374 ps (``u_rx.u_window.g_slot[3]``) to
+430 ps (``u_rx.u_window.u_beat_gate``) at SS. A slot-to-beat path in that
+run::
+
+  u_rx.u_window.g_slot[3].block_n[0]/CLK   284.5 (early, SS)
+  hold15594 hold14640 hold15595 hold8775 hold14641 (five BUFx2)
+  u_rx.u_window.beat_data[123]/CLK         428.4 (late, SS)
+
+Run port-6 restarts from run port-5's placement with two changes in the
+clock-tree hooks (``flow/common/clock_tree.tcl``, ``cts_post.tcl``):
+
+- ``balance_gated_clocks`` puts a chain of ``BUFx4f`` ahead of each gate
+  whose registers come early, until its registers' mean lies within 10 ps
+  of the latest group. The 27 gates took 0 to 2 buffers each, and the
+  group means now lie between 405 and 424 ps.
+- Hold repair may use the kit's hold buffers ``HB1xp67`` to ``HB4xp67``,
+  which the platform's list of cells not to use bars with the weak cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree (SS and FF, no hold margin)
+     - run port-5
+     - run port-6
+   * - gate group means at SS
+     - 374 to 430 ps
+     - 405 to 424 ps
+   * - endpoints with hold violations before repair
+     - 5,682
+     - 5,001
+   * - hold buffers inserted
+     - 6,824
+     - 1,320
+   * - setup WNS / TNS
+     - -7.4 / -7.4 ps
+     - -4.9 / -26.5 ps
+   * - worst hold after repair
+     - -2.3 ps
+     - -8.1 ps (``fab_rx_credit``, ``fab_tx_*`` inputs, RSZ-0066)
+   * - cells after the tree (legalizer's count)
+     - 46,290
+     - 45,820
+
+The bank macros' clock chains start at the nearest leaf of the ungated
+tree and overshoot the target of registers' mean plus 30 ps: with one
+``BUFx4f`` they arrive at 500 to 528 ps against 442.6 ps. Global-route
+repair of run port-6 then added 701 hold buffers and met hold at both
+corners (worst +0.004 ps), with no overflow (M2 42.9%, M3 53.8%).

@@ -98,6 +98,99 @@ puts $line
 puts $summary $line
 close $summary
 
-if { $setup < 0 || $hold < 0 } {
+# Insertion delay and skew at the port registers across the levels (func
+# only): each copy's registers behind its ports, and the top's registers
+# that face the copies. Each group's mean must lie within 30 ps of the
+# copies' mean, the bound the kit's sign-off sets on port registers within
+# one level.
+proc clock_pin_of { data_pin } {
+  set cell [get_cells -of_objects $data_pin]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [get_property $pin is_clock] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc arrival_figures { clock_pins } {
+  set values {}
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" } {
+      lappend values $arrival
+    }
+  }
+  if { [llength $values] == 0 } {
+    return ""
+  }
+  set values [lsort -real $values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  return [list [llength $values] $mean [lindex $values 0] [lindex $values end]]
+}
+
+set skew_failed 0
+if { $mode eq "func" } {
+  set groups {}
+  set copy_means {}
+  foreach copy $copies {
+    set inputs [get_pins -filter "direction == input" $copy/fab_* $copy/lane_* $copy/pool_*]
+    set outputs [get_pins -filter "direction == output" $copy/fab_* $copy/lane_* $copy/pool_*]
+    set inside {}
+    foreach pin [all_fanout -from $inputs -flat -endpoints_only] {
+      set clock_pin [clock_pin_of $pin]
+      if { $clock_pin ne "" } {
+        lappend inside $clock_pin
+      }
+    }
+    foreach pin [all_fanin -to $outputs -flat -startpoints_only] {
+      if { [get_property $pin is_clock] } {
+        lappend inside $pin
+      }
+    }
+    set figures [arrival_figures [lsort -unique $inside]]
+    if { $figures eq "" } {
+      puts "flat_timing: no port registers found in $copy"
+      exit 1
+    }
+    dict set groups "$copy port registers" $figures
+    lappend copy_means [lindex $figures 1]
+  }
+  set top_pins {}
+  foreach copy $copies {
+    foreach pin [all_fanin -to [get_pins -filter "direction == input" $copy/pool_*] -flat -startpoints_only] {
+      if { [get_property $pin is_clock] } {
+        lappend top_pins $pin
+      }
+    }
+    foreach pin [all_fanout -from [get_pins -filter "direction == output" $copy/pool_*] -flat -endpoints_only] {
+      set clock_pin [clock_pin_of $pin]
+      if { $clock_pin ne "" } {
+        lappend top_pins $clock_pin
+      }
+    }
+  }
+  set top_figures [arrival_figures [lsort -unique $top_pins]]
+  if { $top_figures eq "" } {
+    puts "flat_timing: no top registers face the copies' pool ports"
+    exit 1
+  }
+  dict set groups "top registers at the pool ports" $top_figures
+  set reference [expr { [tcl::mathop::+ {*}$copy_means] / [llength $copy_means] }]
+  set summary [open $prefix.clocks w]
+  dict for {group figures} $groups {
+    lassign $figures count mean low high
+    set off [expr { $mean - $reference }]
+    set line "flat_timing clocks $corner: $group: $count, mean [format %.1f $mean] ps (min [format %.1f $low], max [format %.1f $high]), [format %+.1f $off] ps from the copies' mean"
+    puts $line
+    puts $summary $line
+    if { abs($off) > 30.0 } {
+      set skew_failed 1
+    }
+  }
+  close $summary
+}
+
+if { $setup < 0 || $hold < 0 || $skew_failed } {
   exit 1
 }

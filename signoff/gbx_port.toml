@@ -1,9 +1,13 @@
 include = "signoff/gbx_port.limits.toml"
 design = "designs/gbx_port.json"
 
+# the stage judged: 6_final at sign-off, an earlier one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/gbx_port/results/1_2_yosys.v"
-odb = "build/gbx_port/results/6_final.odb"
+odb = "build/gbx_port/results/$stage.odb"
 gds = "build/gbx_port/results/6_final.gds"
 
 [[macro]]
@@ -28,6 +32,18 @@ name = "capture"
 sdc = ["constraints/gbx_port/capture.sdc"]
 
 # clock-domain crossings between tck and clk_port
+
+# Each scan chain's last register drives test_scan_out, a tck output. The
+# tester reads it only in scan shift, when tck clocks that register too; in
+# func and mbist the output is not read. Which register ends a chain follows
+# from the stitching by location.
+[[crossing]]
+scheme = "other"
+from = ["u_rx.u_input.g_block[*].block_q", "u_rx.u_strip.g_block[*].block_n", "u_tx.u_egress.g_stream[*].block", "u_tx.u_egress.lane_data_n"]
+to = ["test_scan_out"]
+modes = ["func", "mbist"]
+reason = "scan chain end into test_scan_out, read by the tester only in scan shift, when tck clocks the register too"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_wrapper.mbist_run"]

@@ -1,9 +1,13 @@
 include = "signoff/gbx_top.limits.toml"
 design = "design.json"
 
+# the stage judged: 6_final at sign-off, an earlier one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/gbx_top/results/1_2_yosys.v"
-odb = "build/gbx_top/results/6_final.odb"
+odb = "build/gbx_top/results/$stage.odb"
 gds = "build/gbx_top/results/6_final.gds"
 
 [[macro]]

@@ -117,12 +117,18 @@ set_false_path -hold -from [get_cells {u_cfg.copy[*}] -to [get_pins {u_cfg.appli
 
 # status copy
 
-# The counter request, link and port reset synchronizers into clk_fab and
-# the counter acknowledge synchronizer into clk_port are bounded to one
-# clk_port period and not held.
-set status_syncs [get_pins {u_sts.u_sync_request.stage[0]*/D u_sts.u_sync_ack.stage[0]*/D g_link_up[*].u_sync_link_up.stage[0]*/D u_sync_port_reset.stage[0]*/D}]
-set_max_delay -ignore_clock_latency 941.2 -to $status_syncs
+# The counter request, link and port reset synchronizers into clk_fab are
+# bounded to one clk_fab period, and the counter acknowledge synchronizer
+# into clk_port to one clk_port period; none is held. Each link state comes
+# from a copy's own register, whose clock inside the copy lags its pin by
+# the block's insertion delay, and crosses the strip to the west end: run
+# top-3 measured -260 ps against a bound of one clk_port period.
+set status_syncs [get_pins {u_sts.u_sync_request.stage[0]*/D g_link_up[*].u_sync_link_up.stage[0]*/D u_sync_port_reset.stage[0]*/D}]
+set_max_delay -ignore_clock_latency 2000 -to $status_syncs
 set_false_path -hold -to $status_syncs
+set ack_sync [get_pins {u_sts.u_sync_ack.stage[0]*/D}]
+set_max_delay -ignore_clock_latency 941.2 -to $ack_sync
+set_false_path -hold -to $ack_sync
 
 # The snapshot and its port number hold still from the request until the
 # acknowledge, and clk_fab takes them two synchronizer stages after the

@@ -347,3 +347,174 @@ proc delay_register_root { root_net block_master clock_pin insertion buffer tole
   puts "Clock tree: $stages buffers at the root of $root_net, registers at\
     [format %.1f [mean_sink_arrival $registers]] against the copies' [format %.1f $target]"
 }
+
+# mean arrival at a hardened block's registers: at the copies' clock pins,
+# plus the block's insertion delay
+proc block_register_arrival { block_master clock_pin insertion } {
+  set copies {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $block_master } {
+      lappend copies [$inst findITerm $clock_pin]
+    }
+  }
+  if { [llength $copies] == 0 } {
+    utl::error FLW 815 "no instance of $block_master"
+  }
+  return [expr { [mean_sink_arrival $copies] + $insertion }]
+}
+
+# the nets of a tree, from its root through the tree's own buffers
+proc clock_tree_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(clkbuf_|delaybuf_)} [$inst getName]] } {
+      set output [$inst findITerm Y]
+      if { $output != "NULL" && [$output getNet] != "NULL" } {
+        lappend nets {*}[clock_tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# A clock gate whose branch is wide (a bus register across the strip) puts
+# its registers far behind the others when the builder hangs the gate on a
+# leaf. Each gate moves to the net of the tree that lets its registers reach
+# the target: the latest net, within reach of the gate, whose arrival plus
+# the gate's own branch delay stays below the target. A chain of buffers
+# beside the gate then brings its registers' mean to the target.
+proc retap_gated_clocks { root_net target buffer tolerance reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [$block findNet $root_net]
+  if { $root == "NULL" } {
+    utl::error FLW 816 "no clock net $root_net"
+  }
+  set gates {}
+  foreach iterm [clock_sinks_below $root] {
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+  estimate_parasitics -placement
+  # each net of the tree with its driver's arrival and place
+  set taps {}
+  foreach net [clock_tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    if { $arrival eq "" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend taps [list $net $arrival $x $y]
+  }
+  set index 0
+  foreach gate $gates {
+    set name [$gate getName]
+    set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+    set clock_pin [$gate findITerm CLK]
+    set pin_arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+    set branch [expr { [mean_sink_arrival $sinks] - $pin_arrival }]
+    set wanted [expr { $target - $branch }]
+    lassign [$gate getLocation] gx gy
+    # latest tap within reach that comes early enough; else the nearest early one
+    set best ""
+    set best_arrival -1e9
+    set near ""
+    set near_distance 1e18
+    set earliest ""
+    set earliest_arrival 1e9
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if { $arrival < $earliest_arrival } {
+        set earliest $net
+        set earliest_arrival $arrival
+      }
+      if { $arrival > $wanted - 30.0 } {
+        continue
+      }
+      set distance [expr { double(abs($x - $gx) + abs($y - $gy)) / $dbu }]
+      if { $distance <= $reach && $arrival > $best_arrival } {
+        set best $net
+        set best_arrival $arrival
+      }
+      if { $distance < $near_distance } {
+        set near $net
+        set near_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      set best $near
+    }
+    if { $best eq "" } {
+      # no net is early enough: the gate takes the earliest, and its
+      # registers stay late by what the tree cannot give
+      utl::warn FLW 817 "no net of $root_net early enough for $name, which takes the earliest"
+      set best $earliest
+    }
+    # first stage beside the gate, fed from the chosen net
+    set before [mean_sink_arrival $sinks]
+    set original [$clock_pin getNet]
+    set added_insts {}
+    set added_nets {}
+    set stage [odb::dbInst_create $block $master clkbuf_tap_${index}_0]
+    $stage setLocation $gx $gy
+    $stage setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_tap_${index}_0]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    [$stage findITerm A] connect $best
+    [$stage findITerm Y] connect $output
+    $clock_pin connect $output
+    lappend added_insts $stage
+    lappend added_nets $output
+    estimate_parasitics -placement
+    set stages 1
+    while { $stages < 16 && [mean_sink_arrival $sinks] < $target - $tolerance } {
+      set stage [odb::dbInst_create $block $master clkbuf_tap_${index}_$stages]
+      $stage setLocation $gx $gy
+      $stage setPlacementStatus PLACED
+      set next [odb::dbNet_create $block clknet_tap_${index}_$stages]
+      $next setSigType CLOCK
+      $clock_pin disconnect
+      [$stage findITerm A] connect $output
+      [$stage findITerm Y] connect $next
+      $clock_pin connect $next
+      lappend added_insts $stage
+      lappend added_nets $next
+      set output $next
+      incr stages
+      estimate_parasitics -placement
+    }
+    set after [mean_sink_arrival $sinks]
+    if { abs($after - $target) > abs($before - $target) } {
+      # no better than where the builder hung it: the gate goes back
+      $clock_pin disconnect
+      $clock_pin connect $original
+      foreach inst $added_insts {
+        odb::dbInst_destroy $inst
+      }
+      foreach net $added_nets {
+        odb::dbNet_destroy $net
+      }
+      estimate_parasitics -placement
+      puts "Clock tree: $name stays on [$original getName], registers at\
+        [format %.1f [mean_sink_arrival $sinks]] against [format %.1f $target] (moved: [format %.1f $after])"
+      incr index
+      continue
+    }
+    puts "Clock tree: $name from [$best getName] on $stages buffers, registers at\
+      [format %.1f $after] against [format %.1f $target] (branch [format %.1f $branch])"
+    incr index
+  }
+}
+

@@ -10,8 +10,12 @@ export DESIGN_NICKNAME = gbx_top
 # the partition comes as its abstract: a LEF and one Liberty view a corner
 PORT_ABSTRACT ?= $(PROJECT_ROOT)/build/gbx_port/abstract
 export PORT_LEF = $(PORT_ABSTRACT)/gbx_port.lef
+# the copies' layout, merged into the top's GDS
+PORT_GDS ?= $(PROJECT_ROOT)/build/gbx_port/results/6_final.gds
+export ADDITIONAL_GDS = $(PORT_GDS)
 PORT_LIB_SLOW = $(PORT_ABSTRACT)/gbx_port_slow.lib
 PORT_LIB_FAST = $(PORT_ABSTRACT)/gbx_port_fast.lib
+export PORT_LIB_SLOW_FILE = $(PORT_LIB_SLOW)
 POOL_MACROS = fakeram7_256x256 fakeram7_256x32
 POOL_LIBS = $(foreach m,$(POOL_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
@@ -60,6 +64,11 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair.tcl
 
 # routing: signals up to M7, M8 and M9 carry the grid only
 export MAX_ROUTING_LAYER = M7
+# Global routing may end with overflow at the pool pair's lower outer
+# corners (619 after 5 iterations in run top-2, where about 1,000 pins of
+# each 256x256 macro leave one edge); detailed routing then takes the rest,
+# and any violation left shows at sign-off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # clock tree: the SDC is read again after the tree, under a name of its own
 # because the flow unsets SDC_FILE by then
@@ -67,6 +76,10 @@ export PRE_CTS_TCL = $(FLOW_LEVEL)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_LEVEL)/cts_post.tcl
 export TOP_FLOW_SDC = $(CONSTRAINTS_SDC)
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The builder leaves the copies' insertion delay out: given it, it delayed
+# the pool's gated bus registers by about 500 ps behind their gates (run
+# top-3). The hooks bring the top's registers to the copies' registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0

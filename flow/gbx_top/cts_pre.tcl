@@ -1,6 +1,7 @@
 source $::env(FLOW_COMMON)/clock_tree.tcl
 
 # The pool macros leave the net until the register tree is built. The copies
-# keep their clock pins, since the tree builder balances them by the
-# insertion delay in their views.
+# keep their clock pins on the port's own net, which the builder buffers
+# without their insertion delay; the post-tree hooks bring the top's
+# registers to the copies' registers.
 detach_macro_clocks fakeram7_*
