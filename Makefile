@@ -1,7 +1,7 @@
 # quoich-gbx build: partition flow, top flow, bench, models and sign-off
 
 SHELL := /bin/bash
-.PHONY: all handoff model bench mutants early check-floorplan flat-timing ci signoff clean
+.PHONY: all handoff model bench mutants early check-floorplan flat-timing ir-maps ci signoff clean
 
 all: handoff
 
@@ -68,6 +68,21 @@ flat-timing:
 	done; \
 	exit $$failed
 
+# peak-load IR maps from the sign-off runs' node voltages, one picture a
+# level and supply net, in build/ir
+IR_LEVELS ?= gbx_port gbx_top
+
+ir-maps:
+	mkdir -p build/ir
+	failed=0; \
+	for level in $(IR_LEVELS); do \
+	  for net in VDD VSS; do \
+	    python3 scripts/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 \
+	      build/ir/$${level}_$$net.png || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
 ci:
 	bash scripts/ci.sh
 
@@ -80,6 +95,7 @@ signoff:
 	signoff run signoff/gbx_port.toml --out build/signoff/gbx_port || failed=1; \
 	signoff run signoff/gbx_top.toml --out build/signoff/gbx_top || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) ir-maps || failed=1; \
 	$(MAKE) sim || failed=1; \
 	TOP_ODB=build/gbx_top/results/6_final.odb PORT_ODB=build/gbx_port/results/6_final.odb $(MAKE) check-floorplan || failed=1; \
 	exit $$failed

@@ -79,3 +79,41 @@ takes the pins of two macros (about 150 signal pins each on M4) and is also
 filled with the write and read logic. Run port-5's first detailed route was
 stopped at its pin access to free the cores for run port-4; a second one,
 limited to the first pass, writes the violation report that can locate them.
+
+Run port-6: detailed route to zero violations
+=============================================
+
+Run port-6 (the tree of runs/gbx_port_cts.rst, 1,320 plus 701 hold buffers
+instead of 6,824 plus 815) was routed on 10 threads with a violation report
+after every pass (``DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step
+1``). Run port-5's own detailed route had been stopped after its first pass
+(15,356 violations, 20,228 after repair, 24 minutes on 10 threads) once run
+port-6's tree showed the smaller hold fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after the pass
+   * - 0
+     - 19,574
+   * - 1
+     - 4,074
+   * - 2
+     - 3,433
+   * - 3
+     - 164
+   * - 4
+     - 7
+   * - 5
+     - 0
+
+The report after pass 1 settles the question that run port-4 left open:
+the violations were spread evenly over the standard-cell bands (no 10 um
+square held more than 97), and not gathered in the bank channels. Most were
+end-of-line rules on M2 (1,926 ``Lef58EolKeepOut`` and 367
+``Lef58SpacingEndOfLine`` on M2, 421 spacing on M3), the usual cost of pin
+access at this cell density, which the router's later passes clear. The
+detailed route took 1 hour 14 minutes (1 hour 20 minutes with pin access):
+377,225 um of wire and 502,259 vias, 66% utilization (10,413 um2 of cells
+and macros) by the router's count.

@@ -381,13 +381,14 @@ proc clock_tree_nets { net } {
   return $nets
 }
 
-# A clock gate whose branch is wide (a bus register across the strip) puts
-# its registers far behind the others when the builder hangs the gate on a
-# leaf. Each gate moves to the net of the tree that lets its registers reach
-# the target: the latest net, within reach of the gate, whose arrival plus
-# the gate's own branch delay stays below the target. A chain of buffers
-# beside the gate then brings its registers' mean to the target.
-proc retap_gated_clocks { root_net target buffer tolerance reach } {
+# A clock gate hung on a leaf puts its registers a gate and a branch behind
+# the others (run top-3: the pool's bus gates' registers came 170 to 320 ps
+# after the rest). Each gate is fed instead from the net of the tree that
+# lets its registers reach the target: a chain of buffers runs from that
+# net's driver to the gate, one stage every 40 um at most, and more stages
+# beside the gate bring its registers' mean to the target. A gate whose
+# registers come no nearer the target keeps its leaf.
+proc retap_gated_clocks { root_net target buffer tolerance } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer]
@@ -403,11 +404,11 @@ proc retap_gated_clocks { root_net target buffer tolerance reach } {
     }
   }
   estimate_parasitics -placement
-  # each net of the tree with its driver's arrival and place
+  # each net of the tree driven by one of its buffers, with its arrival
   set taps {}
   foreach net [clock_tree_nets $root] {
     set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
+    if { $driver == "NULL" || ![regexp {^(clkbuf_|delaybuf_)} [[$driver getInst] getName]] } {
       continue
     }
     set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
@@ -417,104 +418,138 @@ proc retap_gated_clocks { root_net target buffer tolerance reach } {
     lassign [[$driver getInst] getLocation] x y
     lappend taps [list $net $arrival $x $y]
   }
+  set step 40.0
+  set stage_delay 30.0
   set index 0
   foreach gate $gates {
     set name [$gate getName]
     set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
     set clock_pin [$gate findITerm CLK]
+    set before [mean_sink_arrival $sinks]
     set pin_arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
-    set branch [expr { [mean_sink_arrival $sinks] - $pin_arrival }]
+    set branch [expr { $before - $pin_arrival }]
     set wanted [expr { $target - $branch }]
     lassign [$gate getLocation] gx gy
-    # latest tap within reach that comes early enough; else the nearest early one
+    # the tap whose predicted arrival at the gate comes nearest below the
+    # wanted one, or else the earliest predicted
     set best ""
-    set best_arrival -1e9
-    set near ""
-    set near_distance 1e18
-    set earliest ""
-    set earliest_arrival 1e9
+    set best_predicted -1e9
+    set early ""
+    set early_predicted 1e9
     foreach tap $taps {
       lassign $tap net arrival x y
-      if { $arrival < $earliest_arrival } {
-        set earliest $net
-        set earliest_arrival $arrival
-      }
-      if { $arrival > $wanted - 30.0 } {
-        continue
-      }
       set distance [expr { double(abs($x - $gx) + abs($y - $gy)) / $dbu }]
-      if { $distance <= $reach && $arrival > $best_arrival } {
-        set best $net
-        set best_arrival $arrival
+      set stages [expr { int(ceil($distance / $step)) + 1 }]
+      set predicted [expr { $arrival + $stages * $stage_delay }]
+      if { $predicted <= $wanted && $predicted > $best_predicted } {
+        set best $tap
+        set best_predicted $predicted
       }
-      if { $distance < $near_distance } {
-        set near $net
-        set near_distance $distance
+      if { $predicted < $early_predicted } {
+        set early $tap
+        set early_predicted $predicted
       }
     }
     if { $best eq "" } {
-      set best $near
+      set best $early
     }
     if { $best eq "" } {
-      # no net is early enough: the gate takes the earliest, and its
-      # registers stay late by what the tree cannot give
-      utl::warn FLW 817 "no net of $root_net early enough for $name, which takes the earliest"
-      set best $earliest
+      utl::error FLW 817 "no net of $root_net to feed $name"
     }
-    # first stage beside the gate, fed from the chosen net
-    set before [mean_sink_arrival $sinks]
+    lassign $best net arrival tx ty
+    set distance [expr { double(abs($tx - $gx) + abs($ty - $gy)) / $dbu }]
+    set count [expr { int(ceil($distance / $step)) + 1 }]
     set original [$clock_pin getNet]
     set added_insts {}
     set added_nets {}
-    set stage [odb::dbInst_create $block $master clkbuf_tap_${index}_0]
-    $stage setLocation $gx $gy
-    $stage setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clknet_tap_${index}_0]
-    $output setSigType CLOCK
+    set input $net
     $clock_pin disconnect
-    [$stage findITerm A] connect $best
-    [$stage findITerm Y] connect $output
-    $clock_pin connect $output
-    lappend added_insts $stage
-    lappend added_nets $output
+    for { set k 1 } { $k <= $count } { incr k } {
+      set x [expr { int($tx + ($gx - $tx) * double($k) / $count) }]
+      set y [expr { int($ty + ($gy - $ty) * double($k) / $count) }]
+      set stage [odb::dbInst_create $block $master clkbuf_tap_${index}_[llength $added_insts]]
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_tap_${index}_[llength $added_nets]]
+      $output setSigType CLOCK
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      lappend added_insts $stage
+      lappend added_nets $output
+      set input $output
+    }
+    $clock_pin connect $input
     estimate_parasitics -placement
-    set stages 1
-    while { $stages < 16 && [mean_sink_arrival $sinks] < $target - $tolerance } {
-      set stage [odb::dbInst_create $block $master clkbuf_tap_${index}_$stages]
+    while { [llength $added_insts] < $count + 12 && [mean_sink_arrival $sinks] < $target - $tolerance } {
+      set stage [odb::dbInst_create $block $master clkbuf_tap_${index}_[llength $added_insts]]
       $stage setLocation $gx $gy
       $stage setPlacementStatus PLACED
-      set next [odb::dbNet_create $block clknet_tap_${index}_$stages]
-      $next setSigType CLOCK
+      set output [odb::dbNet_create $block clknet_tap_${index}_[llength $added_nets]]
+      $output setSigType CLOCK
       $clock_pin disconnect
-      [$stage findITerm A] connect $output
-      [$stage findITerm Y] connect $next
-      $clock_pin connect $next
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      $clock_pin connect $output
       lappend added_insts $stage
-      lappend added_nets $next
-      set output $next
-      incr stages
+      lappend added_nets $output
+      set input $output
       estimate_parasitics -placement
     }
     set after [mean_sink_arrival $sinks]
     if { abs($after - $target) > abs($before - $target) } {
-      # no better than where the builder hung it: the gate goes back
       $clock_pin disconnect
       $clock_pin connect $original
       foreach inst $added_insts {
         odb::dbInst_destroy $inst
       }
-      foreach net $added_nets {
-        odb::dbNet_destroy $net
+      foreach added $added_nets {
+        odb::dbNet_destroy $added
       }
       estimate_parasitics -placement
       puts "Clock tree: $name stays on [$original getName], registers at\
-        [format %.1f [mean_sink_arrival $sinks]] against [format %.1f $target] (moved: [format %.1f $after])"
-      incr index
-      continue
+        [format %.1f [mean_sink_arrival $sinks]] against [format %.1f $target] (fed anew: [format %.1f $after])"
+    } else {
+      puts "Clock tree: $name from [$net getName] over [format %.0f $distance] um on [llength $added_insts]\
+        buffers, registers at [format %.1f $after] against [format %.1f $target] (was [format %.1f $before])"
     }
-    puts "Clock tree: $name from [$best getName] on $stages buffers, registers at\
-      [format %.1f $after] against [format %.1f $target] (branch [format %.1f $branch])"
     incr index
   }
 }
 
+# A clock gate placed by its enable logic may stand far from its branch,
+# and an ICGx1 then drives the branch's first buffer over a long wire (run
+# top-3: 29 fF, 454 ps of slew and 180 ps at a pool bus gate). After the
+# tree, each gate stands beside its branch's first buffer, in the given
+# size; detailed placement then makes it legal.
+proc gates_to_branches { master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 818 "no master $master_name"
+  }
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set first ""
+    foreach iterm [[$output getNet] getITerms] {
+      if { ![$iterm isOutputSignal] && [regexp {^clkbuf_} [[$iterm getInst] getName]] } {
+        set first [$iterm getInst]
+        break
+      }
+    }
+    if { $first eq "" } {
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    lassign [$first getLocation] x y
+    $inst swapMaster $master
+    $inst setLocation $x $y
+    puts "Clock tree: [$inst getName] as $master_name beside [$first getName],\
+      [format %.1f [expr { double(abs($x - $old_x) + abs($y - $old_y)) / [$block getDbUnitsPerMicron] }]] um away"
+  }
+}

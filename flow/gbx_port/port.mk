@@ -7,7 +7,7 @@ PORT_FLOW = $(call orfs_make,$(PORT_ROOT)/flow/gbx_port/config.mk,$(PORT_BUILD))
 
 # Each target restarts from the database of the stage before and builds that
 # stage only if its database is missing.
-.PHONY: port-synth port-floorplan port-dplace port-place port-cts port-route port-finish port-abstract
+.PHONY: port-synth port-floorplan port-dplace port-place port-cts port-route port-eco port-finish port-abstract
 
 port-synth:
 	mkdir -p $(PORT_BUILD)
@@ -51,6 +51,17 @@ port-route: | $(PORT_RESULTS)/4_cts.odb
 
 $(PORT_RESULTS)/5_route.odb:
 	$(MAKE) -f $(PORT_ROOT)/flow/gbx_port/port.mk port-route
+
+# ECO on the routed database (eco.tcl), from the router's database with its
+# filler (5_3_fillcell.odb): scan-shift hold and the scan input buffers, in
+# the shift mode's constraints, routed in the same session, written as
+# 5_4_eco_shift.odb. Not yet part of the flow: its detailed route stopped
+# with DRT-1231 (a bank macro pin without access point) in run port-6, so
+# finishing still reads the router's database.
+port-eco: | $(PORT_RESULTS)/5_route.odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/gbx_port/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+	  ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_shift.odb \
+	  PORT_CONSTRAINTS=$(PORT_ROOT)/constraints/gbx_port
 
 port-finish: | $(PORT_RESULTS)/5_route.odb
 	$(PORT_FLOW) do-finish do-gds
