@@ -688,6 +688,31 @@ external delay. It covers the wire from the pin to the port register and
 that register's setup or clock-to-output, so port registers sit at the pin
 edge.
 
+Clock trees
+~~~~~~~~~~~
+
+Both levels build the tree with OpenROAD's builder on ``BUFx8`` and
+``BUFx12f`` from M4 up, and then shape it in their own hooks
+(``flow/common/clock_tree.tcl``):
+
+- The SRAMs leave the clock net before the tree is built and hang on the
+  register tree after it, each from its nearest leaf over a chain of
+  ``BUFx4f``, lengthened until the SRAM's clock comes at the registers'
+  mean (the top) or 30 ps after it (the partition, whose bank write data
+  gains the lag).
+- In the partition, the registers behind each clock gate come to the mean
+  of the latest gate's registers, by buffers ahead of each early gate: the
+  builder balances each gate's branch on its own, and the spread between
+  gates (374 to 430 ps) set the hold fix on every path between them.
+- The top's registers talk to the copies' registers, whose clock comes the
+  block's insertion delay (``max_clock_tree_path`` of ``clk_port`` in its
+  view) after the copy's clock pin. The builder leaves that delay out; the
+  top's ungated registers then come to the copies' registers by buffers at
+  the root of their tree, and each clock gate, sized up to ``ICGx4`` and
+  placed beside its branch's first buffer, is fed from the net of the tree
+  that lets its registers arrive with the rest, over a chain of buffers with
+  a stage every 40 um at most.
+
 Resets
 ------
 

@@ -64,11 +64,15 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair.tcl
 
 # routing: signals up to M7, M8 and M9 carry the grid only
 export MAX_ROUTING_LAYER = M7
-# Global routing may end with overflow at the pool pair's lower outer
-# corners (619 after 5 iterations in run top-2, where about 1,000 pins of
-# each 256x256 macro leave one edge); detailed routing then takes the rest,
-# and any violation left shows at sign-off.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# First full pass: the top reaches a GDS however dirty, and what is left
+# shows at sign-off. Global routing may end with overflow (run top-3: about
+# 10,000 gcells over copies 1 and 2 with no vertical capacity, crossed by
+# hold-buffer and pool clock-branch nets, barely falling over 10 extra
+# iterations), the global-route stage skips its repair, and detailed
+# routing stops after five passes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_ARGS = -droute_end_iter 5 -drc_report_iter_step 1 -verbose 1
 
 # clock tree: the SDC is read again after the tree, under a name of its own
 # because the flow unsets SDC_FILE by then

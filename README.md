@@ -13,19 +13,20 @@ project Tcl hooks: four copies of the hardened partition `gbx_port` and the top
 `gbx_top` with the pool, an AHB-Lite register file and test access (IEEE
 1500-style wrappers, eight scan chains, MBIST on all 39 macros).
 
-![gbx_top placed](runs/gbx_top_placed.png)
+![gbx_port routed](runs/gbx_port_final.png)
 
-The design is not signed off. The RTL, bench, models and constraints are
-complete at both levels. The partition has a clock tree and a global route
-that meets setup and hold at SS and FF within 1 ps; its detailed routing and
-GDS, the top's clock tree and routing, and the whole sign-off run are still
-open (see below).
+The design is not signed off. The partition `gbx_port` is routed to zero
+router violations, finished to GDS and judged by a whole `signoff run`; its
+remaining misses (IR drop, slew on eight pins, small setup and hold misses
+and scan-shift hold) stand in `signoff/pending`. The top `gbx_top` has its
+clock tree and a first, deliberately capped route; its GDS and whole
+sign-off run are not complete (see below).
 
 ## Targets and results
 
-Figures are from commit 8c1d5a7 (RTL) and the flow of the commit that
-records them, except where a run names another commit. Figures that rest on
-the typical-only SRAM views are estimates.
+Figures are from the RTL of commit 8c1d5a7 (frozen) and the flow of the
+commit that records them, in runs port-6 (partition) and top-3 (top).
+Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,17 +35,18 @@ the typical-only SRAM views are estimates.
 | Transmit latency without contention, once release is due | at most 9 cycles | 8 | bench `+test=latency` |
 | Transmit underruns in the peak-load run | 0 | 0 (transmit fill 51.7%, receive fill 70.6%) | bench `+test=workload` |
 | Coverage, lines / branches | at least 90% | partition 98.7 / 97.7%, top 98.8 / 98.2% | `make bench` |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants` |
-| Partition size | 24,000 placed cells planned, 36,000 after synthesis | 32,464 after synthesis, 36,524 placed standard cells (run port-3), 46,290 after the clock tree with 6,824 hold buffers (`COMPACT_BLOCKS` = 6) | run port-5, runs/gbx_port_route.rst |
-| Top's own size | 18,000 planned, 36,000 ceiling | 22,398 after synthesis, 34,361 placed standard cells (13,185 of them buffers) | run top-2, runs/gbx_top_place.rst |
-| Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline | run port-5, `make check-floorplan` |
-| Partition setup and hold at SS and FF | met | placement met; after the clock tree -7.4 ps setup, -2.3 ps hold; at global route -0.9 ps setup, hold met, no overflow | run port-5, runs/gbx_port_route.rst |
-| Top setup at SS | met | placement met (+1.2 ps), on the partition's placement-stage views with their clock latency zeroed | run top-2, runs/gbx_top_place.rst |
-| Top routability | no overflow | 619 left after 5 global-route iterations of the placement, at the pool pair's lower corners; the 30-iteration run did not finish | run top-2, runs/gbx_top_place.rst |
-| Constraints, both levels | signoff's early checks | partition: all pass; top: all pass on the placed top | `make early`, CI |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-6 |
+| Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 46,512 standard cells in the final netlist (`COMPACT_BLOCKS` = 6) | run port-6 |
+| Top's own size | 18,000 planned, ceiling 36,000 | 22,398 after synthesis; 44,264 standard cells after the clock tree (8,542 port buffers, 3,821 hold buffers) | run top-3, runs/gbx_top_cts.rst |
+| Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 66% routed (router's count, macros included) | run port-6 |
+| Partition routing | no violation | 0 after 5 passes (19,574, 4,074, 3,433, 164, 7, 0), 1 h 14 min on 10 threads; sign-off routing, DRC and LVS pass | run port-6, runs/gbx_port_route.rst |
+| Partition setup and hold, every mode, SS and FF | met | func and mbist: setup -21.6 ps (10 endpoints), hold -8.7 ps at FF (262 endpoints); shift: hold -267 ps at SS | sign-off run port-6 |
+| Partition static IR drop | at most 1.0% | 1.16% VDD, 1.34% VSS (estimate: typical-only SRAM power) | sign-off run port-6, `make ir-maps` |
+| Top clock tree | top registers with the copies' registers | gate groups 750 to 834 ps against the copies' 759 ps at SS | run top-3, runs/gbx_top_cts.rst |
+| Top setup and hold at SS and FF | met | after the tree: -305 ps setup, -19.5 ps hold (the tree step's estimate) | run top-3 |
+| Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
-| SLVT share | at most 35% of cells | 8.0% partition after the clock tree, 5.7% top at placement | `make check-floorplan` |
-| Detailed routing, DRC, LVS, IR drop, flat timing | the specification's limits | not reached on the current RTL; see the record of run port-4 | |
+| SLVT share | at most 35% of cells | 8.0% partition (final netlist) | run port-6 |
 
 ## RTL freeze
 
@@ -60,28 +62,28 @@ Closed: the interface specification, the specification with its floorplan,
 clocking and derivations, the review table, two Murphi models, the full RTL of
 both levels, the self-checking testbench with ten runs passing at both
 levels, coverage and the mutation bar at both levels, constraints for the
-modes `func`, `shift`, `mbist` and a capture scenario at both levels (both
-pass signoff's early checks), the partition's flow through the clock tree
-and global route, and the top's flow through placement.
+modes `func`, `shift`, `mbist` and a capture scenario at both levels, the
+partition to GDS with a whole sign-off run, and the netlist simulations of
+the partition on its final netlist (four-state reset, scan flush through all
+eight chains in WS_INTEST, WS_EXTEST and WS_BYPASS, wrapper, MBIST of its
+nine macros with a faulty-macro run).
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed routing of the partition is slow: on run port-4 it ran for more
-  than 90 minutes on 8 threads, with 14,817 violations after the first pass
-  and 3,117 after the second (runs/gbx_port_route.rst). No GDS of the
-  current RTL exists yet, so the whole `signoff run`, the netlist
-  simulations on the final netlists, flat timing and IR drop are not run.
-- The top has no clock tree, routing or GDS. Its global route is not yet
-  shown free of overflow, and its tree was 480 ps out of balance on the
-  placement-stage views.
-- Partition size: 36,524 placed standard cells against 24,000 planned, and
-  46,290 once the clock tree has added its hold buffers, most of them on the
-  scan paths.
-- The netlist simulations pass on the partition after its clock tree and on
-  the placed top, and each fault run fails as it must; they have not run on
-  final netlists. On the top netlist, `test_scan_out[7:4]` is unknown after
-  reset in the functional mode, because the chains end on top registers
-  without a reset.
+- Partition: static IR drop (1.16% and 1.34% against 1.0%, worst at the bank
+  macros), eight pins over the slew limit at SS, functional setup -21.6 ps
+  and hold -8.7 ps, and scan-shift hold up to -267 ps between the wrapper's
+  registers on the raw `tck` tree and the core behind the clock multiplexer.
+  The ECO script `flow/gbx_port/eco.tcl` repairs shift hold and buffers the
+  scan inputs, but its detailed route stopped with DRT-1231 (a bank macro
+  pin without access point), so it is not yet part of the flow.
+- Top: after its clock tree it misses setup by 305 ps and hold by 19.5 ps,
+  holds 44,264 standard cells against the ceiling of 36,000, and its global
+  route leaves about 10,000 gcells of overflow over copies 1 and 2, which
+  have no vertical capacity for the top there. Its route is capped (10
+  extra global-route iterations, 5 detailed passes) so that it reaches a
+  GDS; that GDS, the top's whole sign-off run, flat timing across both
+  levels, the top's netlist simulations and its IR maps are not complete.
 - The refill margin at 1x400G under a fabric backlog is thin (5.3 cycles, see
   the specification, section Refill rate and margin). No directed run has
   probed it yet.
@@ -99,12 +101,13 @@ folder.
 | `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition's flow through global placement and its abstract, the top through its floorplan, early constraint checks at both levels and the floorplan check; prints `ci: N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
-| `make port-synth port-floorplan port-place port-cts port-route port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `FLOW_THREADS` pins the threads (8) |
+| `make port-synth port-floorplan port-place port-cts port-route port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `FLOW_THREADS` pins the threads (8); `make port-eco` runs the ECO script (not yet in the flow) |
 | `make top-synth top-floorplan top-place top-cts top-route top-finish` | the top's flow |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make early` | `signoff run --early` on both placed levels |
 | `make sim`, `make sim-faults` | the netlist testbench on the final databases: four-state reset (Icarus), scan flush through every chain in WS_INTEST, WS_EXTEST and WS_BYPASS with one copy and all four, wrapper, MBIST of all 39 macros; the fault runs must each fail (a broken chain link, a lost reset, a crossed instruction bit, a stuck macro bit); about 50 and 35 minutes |
-| `make flat-timing` | flat timing of both levels in sta, every mode at SS and FF, from the sign-off runs' netlists and parasitics |
+| `make flat-timing` | flat timing of both levels in sta, every mode at SS and FF, from the sign-off runs' netlists and parasitics, with the clock arrival at the port registers of each copy and of the top |
+| `make ir-maps` | pictures of the static IR drop of each level and supply from the sign-off runs' node voltages, in `build/ir` |
 | `make signoff` | both levels to GDS, the whole sign-off run of both levels, then flat timing, the netlist simulations and the floorplan check |
 
 ## Layout
