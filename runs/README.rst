@@ -111,3 +111,23 @@ before global and detailed routing.
      -
      - 74,361
      - gbx_top_place.rst
+   * - port-6
+     - ``gbx_port``
+     - GDS and a whole sign-off run
+     - -21.6 (sign-off, func SS)
+     - -77.4 (10 endpoints)
+     - 262 at FF (func, worst -8.7); shift 411, worst -267 at SS
+     - 0
+     - 0 (router); sign-off DRC and LVS pass
+     - 10,413 with macros (router's count)
+     - gbx_port_cts.rst, gbx_port_route.rst
+   * - top-3
+     - ``gbx_top``
+     - clock tree, capped route
+     - -305 (tree step's estimate)
+     - -45,980
+     - worst -19.5 after 3,821 buffers
+     - about 10,000 gcells after 10 extra iterations
+     -
+     -
+     - gbx_top_cts.rst

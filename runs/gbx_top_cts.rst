@@ -105,8 +105,11 @@ buffers and stopped (RSZ-0066) at -19.5 ps (``lane0_tx_ready``). Its
 buffers undid setup: -305 ps and TNS -46 ns at the tree step's end, worst
 from ``u_port2/pool_spill_valid`` to ``u_pool.u_spill_east.beat_data``
 through five hold buffers and a ``BUFx2`` hold buffer that drives 33 fF
-(259 ps of slew). The top then holds 50,403 cells with its 6,139 taps,
-against the specification's ceiling of 36,000 for the top's own cells.
+(259 ps of slew). The placed top held 35,815 standard cells (8,500 port
+buffers, 2,029 hold buffers from placement); after the tree it holds 50,403
+(15,674 cells named as hold buffers, although the repair's own summary line
+counts 3,821), against the specification's ceiling of 36,000 for the top's
+own cells. The worst hold endpoints were the copies' scan inputs and lane pins.
 
 Constraints found by the trials
 ===============================

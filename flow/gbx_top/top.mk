@@ -44,8 +44,11 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb:
 	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-cts
 
+# global route by the level's own script (grt.tcl), then the flow's
+# detailed route and filler
 top-route: | $(TOP_RESULTS)/4_cts.odb
-	$(TOP_FLOW) do-route
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-route

@@ -37,11 +37,13 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Coverage, lines / branches | at least 90% | partition 98.7 / 97.7%, top 98.8 / 98.2% | `make bench` |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-6 |
 | Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 46,512 standard cells in the final netlist (`COMPACT_BLOCKS` = 6) | run port-6 |
-| Top's own size | 18,000 planned, ceiling 36,000 | 22,398 after synthesis; 44,264 standard cells after the clock tree (8,542 port buffers, 3,821 hold buffers) | run top-3, runs/gbx_top_cts.rst |
+| Top's own size | 18,000 planned, ceiling 36,000 | 22,398 after synthesis, 35,815 placed; 50,403 standard cells after the clock tree (8,500 port buffers, 15,674 hold buffers) | run top-3, runs/gbx_top_cts.rst |
 | Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 66% routed (router's count, macros included) | run port-6 |
 | Partition routing | no violation | 0 after 5 passes (19,574, 4,074, 3,433, 164, 7, 0), 1 h 14 min on 10 threads; sign-off routing, DRC and LVS pass | run port-6, runs/gbx_port_route.rst |
-| Partition setup and hold, every mode, SS and FF | met | func and mbist: setup -21.6 ps (10 endpoints), hold -8.7 ps at FF (262 endpoints); shift: hold -267 ps at SS | sign-off run port-6 |
-| Partition static IR drop | at most 1.0% | 1.16% VDD, 1.34% VSS (estimate: typical-only SRAM power) | sign-off run port-6, `make ir-maps` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, crossings, clocks, constraints among them); open: ir, slack, electrical | sign-off run port-6, runs/gbx_port_signoff.rst |
+| Partition setup and hold, every mode, SS, TT and FF | met | func and mbist: setup -21.6 ps (10 endpoints), hold -8.7 ps at FF (262 endpoints); shift and capture: hold -267 ps at SS (77 endpoints) | sign-off run port-6 |
+| Partition power at the peak-load workload | 70 to 90 mW planned | 115.5 mW (estimate: typical-only SRAM power) | sign-off run port-6 |
+| Partition static IR drop | at most 1.0% | 1.16% VDD, 1.34% VSS (estimate: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-6, `make ir-maps` |
 | Top clock tree | top registers with the copies' registers | gate groups 750 to 834 ps against the copies' 759 ps at SS | run top-3, runs/gbx_top_cts.rst |
 | Top setup and hold at SS and FF | met | after the tree: -305 ps setup, -19.5 ps hold (the tree step's estimate) | run top-3 |
 | Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
@@ -78,7 +80,7 @@ Open, each with its figure in `signoff/pending`:
   scan inputs, but its detailed route stopped with DRT-1231 (a bank macro
   pin without access point), so it is not yet part of the flow.
 - Top: after its clock tree it misses setup by 305 ps and hold by 19.5 ps,
-  holds 44,264 standard cells against the ceiling of 36,000, and its global
+  holds 50,403 standard cells against the ceiling of 36,000 (15,674 of them hold buffers), and its global
   route leaves about 10,000 gcells of overflow over copies 1 and 2, which
   have no vertical capacity for the top there. Its route is capped (10
   extra global-route iterations, 5 detailed passes) so that it reaches a
