@@ -204,17 +204,9 @@ proc check_layers {block level config max_layer} {
       if {$level_number > $top} { lappend high [$bterm getName] }
     }
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
-        lappend high [$net getName]
-        break
-      }
-    }
-  }
-  report [expr {[llength $high] == 0}] "$level signal layers" \
-    "[llength $high] signal pins or wires above $max_layer [lrange $high 0 4]"
+  # wires above the top layer are the sign-off routing check's (top_layer)
+  report [expr {[llength $high] == 0}] "$level signal pin layers" \
+    "[llength $high] signal pins above $max_layer [lrange $high 0 4]"
 }
 
 # SLVT share of the standard cells, taps and fillers aside
