@@ -124,10 +124,10 @@ before global and detailed routing.
    * - top-3
      - ``gbx_top``
      - clock tree, capped route
-     - -305 (tree step's estimate)
-     - -45,980
-     - worst -19.5 after 3,821 buffers
-     - about 10,000 gcells after 10 extra iterations
+     - -305 after the tree; -837 at global route (no repair)
+     - -45,980; -588,846
+     - worst -19.5 after the tree, -159 at global route
+     - 13,059 after 10 extra iterations
      -
      -
-     - gbx_top_cts.rst
+     - gbx_top_cts.rst, gbx_top_route.rst

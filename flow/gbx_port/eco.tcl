@@ -75,6 +75,28 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# An ECO's detailed route can find no access point on a bank macro pin
+# whose old wire stays (DRT-1231 on raddr_in[3] of bank 5 in run port-6):
+# the nets on the macros' signal pins are routed again, on their guides.
+set rerouted 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "ECO: wires taken off $rerouted nets at the macros' pins"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
