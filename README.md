@@ -16,11 +16,10 @@ project Tcl hooks: four copies of the hardened partition `gbx_port` and the top
 ![gbx_port routed](runs/gbx_port_final.png)
 
 The design is not signed off. The partition `gbx_port` is routed to zero
-router violations, finished to GDS and judged by a whole `signoff run`; its
-remaining misses (IR drop, slew on eight pins, small setup and hold misses
-and scan-shift hold) stand in `signoff/pending`. The top `gbx_top` has its
-clock tree and a first, deliberately capped route; its GDS and whole
-sign-off run are not complete (see below).
+router violations, finished to GDS and judged by a whole `signoff run`
+(SIGNOFF OPEN: 24 checks pass; IR drop, slack and electrical stand in
+`signoff/pending`). The top `gbx_top` has its clock tree and a first,
+deliberately capped route; its whole sign-off run is not run (see below).
 
 ## Targets and results
 
@@ -45,7 +44,8 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Partition power at the peak-load workload | 70 to 90 mW planned | 115.5 mW (estimate: typical-only SRAM power) | sign-off run port-6 |
 | Partition static IR drop | at most 1.0% | 1.16% VDD, 1.34% VSS (estimate: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-6, `make ir-maps` |
 | Top clock tree | top registers with the copies' registers | gate groups 750 to 834 ps against the copies' 759 ps at SS | run top-3, runs/gbx_top_cts.rst |
-| Top setup and hold at SS and FF | met | after the tree: -305 ps setup, -19.5 ps hold (the tree step's estimate) | run top-3 |
+| Top setup and hold at SS and FF | met | after the tree: -305 ps setup, -19.5 ps hold (the tree step's estimate); at global route without repair -837 ps and -159 ps | run top-3 |
+| Top routability | no overflow | 13,059 after 10 extra global-route iterations, over copies 1 and 2 | run top-3, runs/gbx_top_route.rst |
 | Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
 | SLVT share | at most 35% of cells | 8.0% partition (final netlist) | run port-6 |
@@ -73,19 +73,23 @@ nine macros with a faulty-macro run).
 Open, each with its figure in `signoff/pending`:
 
 - Partition: static IR drop (1.16% and 1.34% against 1.0%, worst at the bank
-  macros), eight pins over the slew limit at SS, functional setup -21.6 ps
-  and hold -8.7 ps, and scan-shift hold up to -267 ps between the wrapper's
-  registers on the raw `tck` tree and the core behind the clock multiplexer.
-  The ECO script `flow/gbx_port/eco.tcl` repairs shift hold and buffers the
-  scan inputs, but its detailed route stopped with DRT-1231 (a bank macro
-  pin without access point), so it is not yet part of the flow.
-- Top: after its clock tree it misses setup by 305 ps and hold by 19.5 ps,
-  holds 50,403 standard cells against the ceiling of 36,000 (15,674 of them hold buffers), and its global
-  route leaves about 10,000 gcells of overflow over copies 1 and 2, which
-  have no vertical capacity for the top there. Its route is capped (10
-  extra global-route iterations, 5 detailed passes) so that it reaches a
-  GDS; that GDS, the top's whole sign-off run, flat timing across both
-  levels, the top's netlist simulations and its IR maps are not complete.
+  macros), eight pins over the slew limit at SS and eight scan inputs
+  without a port buffer, functional setup -21.6 ps and hold -8.7 ps, and
+  scan-shift hold up to -267 ps between the wrapper's registers on the raw
+  `tck` tree and the registers behind the clock multiplexer
+  (runs/gbx_port_signoff.rst).
+- Top: after its clock tree it misses setup by 305 ps and hold by 19.5 ps
+  and holds 50,403 standard cells against the ceiling of 36,000 (15,674 of
+  them hold buffers). Its global route ends with 13,059 overflow over copies
+  1 and 2, traced to hold buffers legalized into the band below the copies
+  on paths in the strip (runs/gbx_top_route.rst). Its route is capped for
+  this first pass (10 extra global-route iterations, no repair after global
+  routing, two detailed passes) so that it reaches a GDS; its whole
+  sign-off run, flat timing across both levels, its netlist simulations on
+  the final netlist and its IR maps are not run.
+- The ECO of the partition (shift hold, scan input buffers) is scripted but
+  not yet applied: its first detailed route stopped with DRT-1231; a second
+  attempt, with the wires of the macro-pin nets taken off, is the next step.
 - The refill margin at 1x400G under a fabric backlog is thin (5.3 cycles, see
   the specification, section Refill rate and margin). No directed run has
   probed it yet.
