@@ -71,8 +71,16 @@ second pass and then stopped::
   [ERROR DRT-1231] Pin u_tx.u_buffer.g_bank\[5\].u_ram.u_macro/raddr_in[3] does not have access point
 
 on a net that the ECO did not touch, so no database was written and the
-finished layout above is the router's own. The next step is to take the
-wires off the nets at the bank macros' pins before that route.
+finished layout above is the router's own.
+
+A second attempt took the wires off the 1,735 nets at the bank macros'
+pins before the detailed route, so that they are routed again on their
+guides. It routed clean in 1 hour 30 minutes on 5 threads, beside the
+top's route (violations after each pass: 6,666, 304, 220, 6, 4, 4, 0) and
+wrote ``5_4_eco_shift.odb``. That database is not yet finished, judged or
+used by the top: the layout and figures above are run port-6's router
+database, and the next step is to finish from the ECO's database and run
+the sign-off again.
 
 Other figures
 =============

@@ -55,9 +55,10 @@ $(PORT_RESULTS)/5_route.odb:
 # ECO on the routed database (eco.tcl), from the router's database with its
 # filler (5_3_fillcell.odb): scan-shift hold and the scan input buffers, in
 # the shift mode's constraints, routed in the same session, written as
-# 5_4_eco_shift.odb. Not yet part of the flow: its detailed route stopped
-# with DRT-1231 (a bank macro pin without access point) in run port-6, so
-# finishing still reads the router's database.
+# 5_4_eco_shift.odb. Not yet part of the flow: the signed-off layout of run
+# port-6 is the router's; the ECO's first route stopped with DRT-1231, and
+# its second, with the macro-pin nets routed again, ended with no violation
+# but is not yet finished or judged.
 port-eco: | $(PORT_RESULTS)/5_route.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/gbx_port/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_shift.odb \

@@ -87,9 +87,10 @@ Open, each with its figure in `signoff/pending`:
   routing, two detailed passes) so that it reaches a GDS; its whole
   sign-off run, flat timing across both levels, its netlist simulations on
   the final netlist and its IR maps are not run.
-- The ECO of the partition (shift hold, scan input buffers) is scripted but
-  not yet applied: its first detailed route stopped with DRT-1231; a second
-  attempt, with the wires of the macro-pin nets taken off, is the next step.
+- The ECO of the partition (shift hold, scan input buffers) is scripted and
+  its database routes with no violation (second attempt, with the wires of
+  the macro-pin nets taken off after DRT-1231 stopped the first), but it is
+  not yet finished, judged or part of the flow.
 - The refill margin at 1x400G under a fabric backlog is thin (5.3 cycles, see
   the specification, section Refill rate and margin). No directed run has
   probed it yet.
