@@ -128,6 +128,6 @@ before global and detailed routing.
      - -45,980; -588,846
      - worst -19.5 after the tree, -159 at global route
      - 13,059 after 10 extra iterations
-     -
+     - 12,421 after two capped passes (no database written)
      -
      - gbx_top_cts.rst, gbx_top_route.rst

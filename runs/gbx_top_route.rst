@@ -54,6 +54,19 @@ Each such net runs down over a copy and back.
 With no repair after global routing, the global-route parasitics put the
 top at setup -837 ps (TNS -589 ns) and hold -159 ps.
 
+Detailed route
+==============
+
+The flow's detailed route, capped at two passes, took 94 minutes on 10
+threads and ended with 12,421 violations (pass 0 ended at 40,694 while
+running, pass 1 at 11,498 before repair)::
+
+  [INFO DRT-0199]   Number of violations = 12421.
+  [INFO DRT-0198] Complete detail routing.
+
+The step was still in its antenna check when the session's time ran out,
+so it wrote no database: run top-3 has no routed database and no GDS.
+
 Next
 ====
 

@@ -18,8 +18,8 @@ project Tcl hooks: four copies of the hardened partition `gbx_port` and the top
 The design is not signed off. The partition `gbx_port` is routed to zero
 router violations, finished to GDS and judged by a whole `signoff run`
 (SIGNOFF OPEN: 24 checks pass; IR drop, slack and electrical stand in
-`signoff/pending`). The top `gbx_top` has its clock tree and a first,
-deliberately capped route; its whole sign-off run is not run (see below).
+`signoff/pending`). The top `gbx_top` has its clock tree and a global
+route; it has no GDS and no sign-off run yet (see below).
 
 ## Targets and results
 
@@ -84,9 +84,11 @@ Open, each with its figure in `signoff/pending`:
   1 and 2, traced to hold buffers legalized into the band below the copies
   on paths in the strip (runs/gbx_top_route.rst). Its route is capped for
   this first pass (10 extra global-route iterations, no repair after global
-  routing, two detailed passes) so that it reaches a GDS; its whole
-  sign-off run, flat timing across both levels, its netlist simulations on
-  the final netlist and its IR maps are not run.
+  routing, two detailed passes); the detailed route ended with 12,421
+  violations, but the session's time ran out before it wrote its database,
+  so the top has no GDS yet. Its whole sign-off run, flat timing across both
+  levels, its netlist simulations on the final netlist and its IR maps are
+  not run.
 - The ECO of the partition (shift hold, scan input buffers) is scripted and
   its database routes with no violation (second attempt, with the wires of
   the macro-pin nets taken off after DRT-1231 stopped the first), but it is
