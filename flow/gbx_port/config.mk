@@ -47,7 +47,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
 export PRE_RESIZE_TCL = $(FLOW_LEVEL)/place_resize_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LEVEL)/place_detail.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0
+# Run port-6 missed setup by 21.6 ps at sign-off with no margin here.
+export SETUP_SLACK_MARGIN = 10
+# Run port-6 ended eight pins over the slew limit at SS (343 ps against 320)
+# with the platform's margin: repair_design keeps 15% below the limits.
+export SLEW_MARGIN = 15
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_LEVEL)/cts_pre.tcl
@@ -56,7 +60,9 @@ export PORT_FLOW_SDC = $(CONSTRAINTS_SDC)
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0
+# Run port-6 missed hold by 8.7 ps at FF at sign-off with no margin here, and
+# flat timing reads hold inside a block some 5 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
 
 # routing and finishing
 export SKIP_REPORT_METRICS = 1

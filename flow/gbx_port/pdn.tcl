@@ -20,8 +20,13 @@ add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
 
-# The bank macros have their supply pins on M4: the core grid's M5 straps run
-# over them and drop vias onto those pins.
+# The bank macros have their supply pins on M4. Run port-6, whose core M5
+# straps alone reached those pins (two of each net over a macro), dropped
+# 1.16% on VDD and 1.34% on VSS at the macros against 1.0%: the macro grid
+# adds its own M5 straps over each macro at a quarter of the core's pitch,
+# joined to the macro's pins below and to the core's M6 straps above.
 define_pdn_grid -name {bank} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} \
   -orient {R0 MY} -halo {0.54 1.08 0.54 1.08}
+add_pdn_stripe -grid {bank} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.35} -offset {0.6}
 add_pdn_connect -grid {bank} -layers {M4 M5}
+add_pdn_connect -grid {bank} -layers {M5 M6}

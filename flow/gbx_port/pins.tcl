@@ -7,7 +7,8 @@ set edge_y(south) [expr { double([$die yMin]) / $dbu }]
 set edge_y(north) [expr { double([$die yMax]) / $dbu }]
 
 # Pins stand on every other track of M3 (0.036 um) and M5 (0.048 um), away
-# from the corners and clear of the M5 supply straps.
+# from the corners and clear of the M5 supply straps that reach the edge (the
+# bank macros' own straps stop at the macros).
 set margin 1.08
 set span_llx [expr { $die_llx + $margin }]
 set span_urx [expr { $die_urx - $margin }]
@@ -27,7 +28,8 @@ foreach net [$block getNets] {
     foreach wire [$swire getWires] {
       if { ![$wire isVia] && [[$wire getTechLayer] getName] == "M5" } {
         lappend straps [list [expr { double([$wire xMin]) / $dbu - 0.1 }] \
-          [expr { double([$wire xMax]) / $dbu + 0.1 }]]
+          [expr { double([$wire xMax]) / $dbu + 0.1 }] \
+          [expr { double([$wire yMin]) / $dbu - 1.0 }] [expr { double([$wire yMax]) / $dbu + 1.0 }]]
       }
     }
   }
@@ -42,7 +44,8 @@ foreach edge {north south} {
       set free 1
       if { $layer == "M5" } {
         foreach strap $straps {
-          if { $x > [lindex $strap 0] && $x < [lindex $strap 1] } {
+          lassign $strap xlo xhi ylo yhi
+          if { $x > $xlo && $x < $xhi && $edge_y($edge) >= $ylo && $edge_y($edge) <= $yhi } {
             set free 0
           }
         }

@@ -40,8 +40,14 @@ port-place: | $(PORT_RESULTS)/2_floorplan.odb
 $(PORT_RESULTS)/3_6_place_repair_timing.odb:
 	$(MAKE) -f $(PORT_ROOT)/flow/gbx_port/port.mk port-place
 
+# the tree and its functional repair (cts_post.tcl), then scan-shift hold
+# and the scan input buffers in the shift mode's constraints (shift_hold.tcl)
 port-cts: | $(PORT_RESULTS)/3_6_place_repair_timing.odb
 	$(PORT_FLOW) do-cts
+	$(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift \
+	  SHIFT_INPUT=4_1_cts.odb SHIFT_OUTPUT=4_2_cts_shift.odb SHIFT_HOLD_MARGIN=20 \
+	  SHIFT_SDC=$(PORT_ROOT)/constraints/gbx_port/shift.sdc
+	cp $(PORT_RESULTS)/4_2_cts_shift.odb $(PORT_RESULTS)/4_cts.odb
 
 $(PORT_RESULTS)/4_cts.odb:
 	$(MAKE) -f $(PORT_ROOT)/flow/gbx_port/port.mk port-cts

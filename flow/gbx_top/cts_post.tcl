@@ -21,11 +21,11 @@ retap_gated_clocks clk_port_core [block_register_arrival gbx_port clk_port $inse
 
 attach_macro_clocks clk_port 0 BUFx4f_ASAP7_75t_L
 
-# Shift paths get hold repair with the functional clock tree. The scan enable
-# itself is a tck input held by case analysis at sign-off, so it is left out.
-set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
-unset_case_analysis $scan_enable
-set_false_path -from $scan_enable
+# Repair here is functional only: with the scan enable free (run top-3) the
+# copies' scan inputs were held against tck's mean arrival at the top's raw
+# tck registers, 523 ps short of the copies' scan registers behind their
+# clock multiplexers, and hold repair added thousands of buffers. Shift
+# hold follows in a session of its own (shift_hold.tcl).
 
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -38,8 +38,14 @@ top-place: | $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-place
 
+# the tree and its functional repair (cts_post.tcl), then scan-shift hold
+# in the shift mode's constraints (shift_hold.tcl)
 top-cts: | $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) do-cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift \
+	  SHIFT_INPUT=4_1_cts.odb SHIFT_OUTPUT=4_2_cts_shift.odb SHIFT_HOLD_MARGIN=10 \
+	  SHIFT_SDC=$(TOP_ROOT)/constraints/gbx_top/shift.sdc
+	cp $(TOP_RESULTS)/4_2_cts_shift.odb $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb:
 	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-cts
