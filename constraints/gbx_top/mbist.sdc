@@ -151,9 +151,14 @@ set_false_path -hold -to $mbist_syncs
 # Scan inputs are sampled only with test_scan_en high, when every register
 # runs on tck and the shift mode times the chains. Here the chain links, which
 # cross between tck, clk_port and clk_fab, are bounded to one tck period and
-# not held.
-set_max_delay -ignore_clock_latency 10000 -to [get_pins */SI]
-set_false_path -hold -to [get_pins */SI]
+# not held. The copies' scan inputs are such links too: inside a copy they
+# reach only the SI pins of its chains, and the copies' views hold them
+# against the scan registers behind each copy's clock multiplexer, which
+# here run on clk_port (run top-4's tree step: -460 ps against tck's mean
+# arrival at the top's raw tck registers).
+set scan_links [get_pins {*/SI u_port*/test_scan_in*}]
+set_max_delay -ignore_clock_latency 10000 -to $scan_links
+set_false_path -hold -to $scan_links
 
 # The top's chain ends reach the scan outputs, bounded and not held as above.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks {clk_port clk_fab}] -to [get_ports test_scan_out*]

@@ -65,4 +65,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_pre.tcl
 export SKIP_REPORT_METRICS = 1

@@ -2,11 +2,11 @@
 # (after its power recovery) that takes no -allow_congestion and stops on
 # the overflow that the first pass leaves to detailed routing (GRT-0116 in
 # run top-3), so the top routes globally here: the tree's non-default rules
-# off (grt_pre.tcl), pin access, one global route with the level's
+# off (flow/common/grt_pre.tcl), pin access, one global route with the level's
 # arguments, and the guides and database that detailed routing reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
-source $::env(FLOW_LEVEL)/grt_pre.tcl
+source $::env(FLOW_COMMON)/grt_pre.tcl
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
