@@ -58,9 +58,20 @@ proc register_latency { clock } {
 # nearest leaf of the register tree, and lengthened until the macro's clock
 # comes lag after the registers' mean. Write data from the registers gains
 # the lag, and read data has the slack to give it.
-proc attach_macro_clocks { clock lag buffer } {
+#
+# With feed = tree, the first stage is fed instead from the net of the tree
+# whose predicted arrival at the macro (38 ps a stage at SS, one stage
+# every 40 um) comes nearest below the target, over a chain of stages: at
+# the top the leaves beside the pool macros arrive late (run top-4's tree
+# step: macros 72 to 105 ps past the target on one stage from the nearest
+# leaf, and 525 write-data pins short of hold; at 30 ps a stage the chains
+# came 48 to 55 ps past it).
+proc attach_macro_clocks { clock lag buffer {feed leaf} } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set target [expr { [register_latency $clock] + $lag }]
   set leaves {}
   foreach inst [$block getInsts] {
     if { [string match clkbuf_leaf_* [$inst getName]] } {
@@ -96,23 +107,57 @@ proc attach_macro_clocks { clock lag buffer } {
     if { $nearest == "" } {
       utl::error FLW 810 "no leaf of the tree from [dict get $root_of $inst_name] for $inst_name"
     }
-    set stage [odb::dbInst_create $block $master clkbuf_macro_${index}_0]
-    $stage setLocation $x $y
-    $stage setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clknet_macro_${index}_0]
-    $output setSigType CLOCK
-    [$stage findITerm A] connect $nearest
-    [$stage findITerm Y] connect $output
+    set tap_x $x
+    set tap_y $y
+    set count 1
+    if { $feed == "tree" } {
+      # the tree net whose predicted arrival comes nearest below the target
+      set best ""
+      set best_predicted -1e9
+      foreach net [clock_tree_nets [$block findNet [dict get $root_of $inst_name]]] {
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" || ![regexp {^(clkbuf_|delaybuf_)} [[$driver getInst] getName]] } {
+          continue
+        }
+        set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+        if { $arrival eq "" } {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr { double(abs($dx - $x) + abs($dy - $y)) / $dbu }]
+        set stages [expr { int(ceil($distance / 40.0)) + 1 }]
+        set predicted [expr { $arrival + $stages * 38.0 }]
+        if { $predicted <= $target && $predicted > $best_predicted } {
+          set best [list $net $dx $dy $stages]
+          set best_predicted $predicted
+        }
+      }
+      if { $best ne "" } {
+        lassign $best nearest tap_x tap_y count
+      }
+    }
+    set input $nearest
+    for { set k 1 } { $k <= $count } { incr k } {
+      set sx [expr { int($tap_x + ($x - $tap_x) * double($k) / $count) }]
+      set sy [expr { int($tap_y + ($y - $tap_y) * double($k) / $count) }]
+      set stage [odb::dbInst_create $block $master clkbuf_macro_${index}_[expr { $k - 1 }]]
+      $stage setLocation $sx $sy
+      $stage setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_macro_${index}_[expr { $k - 1 }]]
+      $output setSigType CLOCK
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      set input $output
+    }
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $output
     }
-    dict set chains $inst_name [list $index 1 $output $x $y]
+    dict set chains $inst_name [list $index $count $output $x $y]
     incr index
   }
 
   # lengthen the chains that arrive early, one stage a round
   estimate_parasitics -placement
-  set target [expr { [register_latency $clock] + $lag }]
   for { set round 0 } { $round < 16 } { incr round } {
     set added 0
     dict for {inst_name chain} $chains {
@@ -551,5 +596,55 @@ proc gates_to_branches { master_name } {
     $inst setLocation $x $y
     puts "Clock tree: [$inst getName] as $master_name beside [$first getName],\
       [format %.1f [expr { double(abs($x - $old_x) + abs($y - $old_y)) / [$block getDbUnitsPerMicron] }]] um away"
+  }
+}
+
+# The copies' clock pins hang on the port clock's own tree, whose builder
+# gives them no insertion delay: in run top-4's tree step copies 1 and 2,
+# nearer the root, came about 60 ps before copies 0 and 3 at FF, and all
+# 1,019 of their lane transmit outputs missed output hold while those of
+# copies 0 and 3 met it. Each copy whose pin arrives early gets a chain of
+# buffers beside its pin, lengthened until it comes within tolerance of the
+# latest copy.
+proc balance_block_clocks { block_master clock_pin buffer tolerance } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $block_master } {
+      lappend pins [$inst findITerm $clock_pin]
+    }
+  }
+  if { [llength $pins] == 0 } {
+    utl::error FLW 815 "no instance of $block_master"
+  }
+  estimate_parasitics -placement
+  set target -1e9
+  foreach iterm $pins {
+    set target [expr { max($target, [get_property [get_pins [$iterm getName]] arrival_max_rise]) }]
+  }
+  set index 0
+  foreach iterm $pins {
+    set name [[$iterm getInst] getName]
+    set before [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    lassign [$iterm getAvgXY] found x y
+    set stages 0
+    while { $stages < 12 && [get_property [get_pins [$iterm getName]] arrival_max_rise] < $target - $tolerance } {
+      set input [$iterm getNet]
+      set stage [odb::dbInst_create $block $master clkbuf_block_${index}_$stages]
+      $stage setLocation [expr { int($x) }] [expr { int($y) }]
+      $stage setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_block_${index}_$stages]
+      $output setSigType CLOCK
+      $iterm disconnect
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      $iterm connect $output
+      incr stages
+      estimate_parasitics -placement
+    }
+    puts "Clock tree: $name's $clock_pin on $stages buffers, [format %.1f [get_property [get_pins [$iterm getName]] arrival_max_rise]]\
+      against the latest copy's [format %.1f $target] (was [format %.1f $before])"
+    incr index
   }
 }

@@ -66,4 +66,9 @@ export HOLD_SLACK_MARGIN = 15
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_pre.tcl
+# Timing is repaired after the tree (with the margins above), not after
+# global routing: in run port-7 the repair there (205 hold buffers, 286
+# cells resized) was legalized with 9% more wire and the incremental route
+# that followed had not ended after 30 minutes on one thread.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1

@@ -14,12 +14,13 @@ set_propagated_clock [all_clocks]
 # 170 to 320 ps after the others). The pool macros then hang on the register
 # tree at the registers' mean arrival, from BUFx4f chains.
 gates_to_branches ICGx4_ASAP7_75t_R
+balance_block_clocks gbx_port clk_port BUFx4f_ASAP7_75t_L 5
 set insertion [liberty_insertion_delay $::env(PORT_LIB_SLOW_FILE) clk_port]
 delay_register_root clk_port_core gbx_port clk_port $insertion BUFx4f_ASAP7_75t_L 10
 retap_gated_clocks clk_port_core [block_register_arrival gbx_port clk_port $insertion] \
   BUFx4f_ASAP7_75t_L 10
 
-attach_macro_clocks clk_port 0 BUFx4f_ASAP7_75t_L
+attach_macro_clocks clk_port 0 BUFx4f_ASAP7_75t_L tree
 
 # Repair here is functional only: with the scan enable free (run top-3) the
 # copies' scan inputs were held against tck's mean arrival at the top's raw
