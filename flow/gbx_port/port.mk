@@ -59,15 +59,15 @@ $(PORT_RESULTS)/5_route.odb:
 	$(MAKE) -f $(PORT_ROOT)/flow/gbx_port/port.mk port-route
 
 # ECO on the routed database (eco.tcl), from the router's database with its
-# filler (5_3_fillcell.odb): scan-shift hold and the scan input buffers, in
-# the shift mode's constraints, routed in the same session, written as
-# 5_4_eco_shift.odb. Not yet part of the flow: the signed-off layout of run
-# port-6 is the router's; the ECO's first route stopped with DRT-1231, and
-# its second, with the macro-pin nets routed again, ended with no violation
-# but is not yet finished or judged.
+# filler (5_3_fillcell.odb), one timing mode a session: ECO_MODE=func repairs
+# slew, setup and hold in the functional constraints and routes the change,
+# written as 5_4_eco_func.odb. Not yet part of the flow: shift hold and the
+# scan input buffers moved into the flow after the tree (shift_hold.tcl),
+# and no func ECO has been run on run port-7's routed database yet.
+ECO_MODE ?= func
 port-eco: | $(PORT_RESULTS)/5_route.odb
-	$(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/gbx_port/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
-	  ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_shift.odb \
+	$(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/gbx_port/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ECO_MODE) \
+	  ECO_MODE=$(ECO_MODE) ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_$(ECO_MODE).odb \
 	  PORT_CONSTRAINTS=$(PORT_ROOT)/constraints/gbx_port
 
 port-finish: | $(PORT_RESULTS)/5_route.odb

@@ -69,10 +69,11 @@ export MAX_ROUTING_LAYER = M7
 # shows at sign-off. Global routing may end with overflow (run top-3: about
 # 10,000 gcells over copies 1 and 2 with no vertical capacity, crossed by
 # hold-buffer and pool clock-branch nets, barely falling over 10 extra
-# iterations), global routing (grt.tcl) does no repair, and detailed
-# routing stops after two passes.
+# iterations; run top-4, with a third of the hold buffers: 311), global
+# routing (grt.tcl) does no repair, and detailed routing stops after nine
+# passes (two in run top-3).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_ARGS = -droute_end_iter 1 -drc_report_iter_step 1 -verbose 1
+export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
 
 # clock tree: the SDC is read again after the tree, under a name of its own
 # because the flow unsets SDC_FILE by then
