@@ -53,3 +53,97 @@ Stages
   (``flow/common/grt_pre.tcl``) and the partition skips repair after global
   routing (``SKIP_INCREMENTAL_REPAIR``); the repair after the tree carries
   the margins.
+- Detailed route: 0 violations after 6 passes (20,672, 4,668, 4,038, 206,
+  10, 0), 41 minutes on 8 threads; finish and GDS, then the three views,
+  each corner in a session of its own.
+
+Sign-off
+========
+
+The whole ``signoff run signoff/gbx_port.toml -j 4 --record`` on the
+finished layout took 86 minutes and ended::
+
+  SIGNOFF OPEN gbx_port (not signed off): 24 passed; open: ir, slack,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, goals,
+  faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run port-6
+     - run port-7
+   * - func setup at SS
+     - -21.6 ps (10 endpoints)
+     - -124.6 ps (476 endpoints, TNS -17.85 ns)
+   * - func hold at FF
+     - -8.7 ps (262 endpoints)
+     - -15.6 ps (5 endpoints)
+   * - shift and capture hold at SS
+     - -267 ps (77 endpoints; 411 at FF)
+     - -43.3 ps (8 endpoints; 13 at FF)
+   * - output hold at ``test_wso``
+     - -139 ps
+     - met
+   * - pins over the slew limit at SS
+     - 8 (343 ps)
+     - 21 (343.5 ps); 38 at FF
+   * - scan inputs without a port buffer
+     - 8
+     - 0
+   * - static IR drop, VDD / VSS
+     - 1.16% / 1.34%
+     - 0.72% / 1.07% (estimate)
+   * - standard cells in the final netlist
+     - 46,512
+     - 52,702 (12,960 ``HB4xp67``)
+   * - cell area
+     - 7,806 um2
+     - 8,411 um2
+   * - power at the workload (estimate)
+     - 115.5 mW
+     - 116.1 mW
+   * - wire length
+     - 377,225 um
+     - 415,811 um
+
+What the figures show:
+
+- The shift session did what it was for: the shift misses fell from 77
+  endpoints at -267 ps to 8 at -43 ps, all of them scan inputs from the
+  ports (``test_scan_in[4]`` to the first register of its chain), whose new
+  buffers the session placed beside the ports on its estimate.
+- The hold margin of 15 ps cost far more than it gained. The repair after
+  the tree found 12,876 endpoints under the margin, most of them scan links
+  (the scan enable is left free in that repair so that shift paths are
+  held), and the netlist ends with 12,960 ``HB4xp67``: the partition is
+  over the specification's ceiling of 48,000 cells, and the worst setup
+  path (``u_tx.u_buffer.head[2][0]`` to bank 4 ``raddr_in[1]``) runs
+  through three hold buffers of 113 to 142 ps each. The bank macros need
+  50 ps of hold and are clocked 30 ps after the registers, so their
+  address and data paths take the buffers first. Run port-6, with no
+  margin and a repair after global routing, missed setup by 21.6 ps.
+- The slew margin acts in ``repair_design`` only, after placement and the
+  tree; with no repair after global routing the routed slews stay.
+- The bank macros' own straps cleared VDD and took VSS from 1.34% to
+  1.07%. The worst drop now sits at (66.5, 83.7) um in the row that meets
+  the macros' upper edges (``runs/gbx_port_ir_vss.png``), where the core's
+  M5 straps stop at the macros' halos.
+
+A trial tree from run port-7's placement with a 5 ps margin (stopped
+during its repair) still found 9,371 endpoints under the margin, against
+the 12,876 at 15 ps: the scan links themselves sit within a few ps of
+their hold need.
+
+Next for the partition: the repair after the tree with the scan links held
+out (a false hold to the SI pins in that session only, with the shift
+session holding them at a small margin) and the functional margin kept, the macros' clock lag looked at again against
+their 50 ps hold, a functional ECO round on the routed database
+(``make port-eco ECO_MODE=func``: slew, setup, hold) and M5 straps
+continued through the macro channels.
+
+The netlist runs passed on this final netlist (``make sim-port``: reset,
+scan flush of all eight chains in WS_INTEST, WS_EXTEST and WS_BYPASS,
+wrapper, MBIST with the faulty-macro run), and ``make sim-faults-port``
+failed each planted fault as it must. ``make check-floorplan`` passed 23
+of 23 on this layout and the top after its tree (SLVT 7.1%).

@@ -92,3 +92,4 @@ export HOLD_SLACK_MARGIN = 0
 
 # finishing
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report_pre.tcl

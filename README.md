@@ -15,16 +15,17 @@ project Tcl hooks: four copies of the hardened partition `gbx_port` and the top
 
 ![gbx_port routed](runs/gbx_port_final.png)
 
-The design is not signed off. The partition `gbx_port` is routed to zero
-router violations, finished to GDS and judged by a whole `signoff run`
-(SIGNOFF OPEN: 24 checks pass; IR drop, slack and electrical stand in
-`signoff/pending`). The top `gbx_top` has its clock tree and a global
-route; it has no GDS and no sign-off run yet (see below).
+The design is not signed off. The partition `gbx_port` is rebuilt from
+its RTL (run port-7), routed to zero router violations, finished to GDS and
+judged by a whole `signoff run` (SIGNOFF OPEN: 24 checks pass; IR drop,
+slack and electrical stand in `signoff/pending`). The top `gbx_top` (run
+top-4) is routed with 101 router violations left after nine passes; its
+GDS and its whole sign-off run follow (see below).
 
 ## Targets and results
 
 Figures are from the RTL of commit 8c1d5a7 (frozen) and the flow of the
-commit that records them, in runs port-6 (partition) and top-3 (top).
+commit that records them, in runs port-7 (partition) and top-4 (top).
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -34,21 +35,21 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Transmit latency without contention, once release is due | at most 9 cycles | 8 | bench `+test=latency` |
 | Transmit underruns in the peak-load run | 0 | 0 (transmit fill 51.7%, receive fill 70.6%) | bench `+test=workload` |
 | Coverage, lines / branches | at least 90% | partition 98.7 / 97.7%, top 98.8 / 98.2% | `make bench` |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-6 |
-| Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 46,512 standard cells in the final netlist (`COMPACT_BLOCKS` = 6) | run port-6 |
-| Top's own size | 18,000 planned, ceiling 36,000 | 22,398 after synthesis, 35,815 placed; 50,403 standard cells after the clock tree (8,500 port buffers, 15,674 hold buffers) | run top-3, runs/gbx_top_cts.rst |
-| Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 66% routed (router's count, macros included) | run port-6 |
-| Partition routing | no violation | 0 after 5 passes (19,574, 4,074, 3,433, 164, 7, 0), 1 h 14 min on 10 threads; sign-off routing, DRC and LVS pass | run port-6, runs/gbx_port_route.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, crossings, clocks, constraints among them); open: ir, slack, electrical | sign-off run port-6, runs/gbx_port_signoff.rst |
-| Partition setup and hold, every mode, SS, TT and FF | met | func and mbist: setup -21.6 ps (10 endpoints), hold -8.7 ps at FF (262 endpoints); shift and capture: hold -267 ps at SS (77 endpoints) | sign-off run port-6 |
-| Partition power at the peak-load workload | 70 to 90 mW planned | 115.5 mW (estimate: typical-only SRAM power) | sign-off run port-6 |
-| Partition static IR drop | at most 1.0% | 1.16% VDD, 1.34% VSS (estimate: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-6, `make ir-maps` |
-| Top clock tree | top registers with the copies' registers | gate groups 750 to 834 ps against the copies' 759 ps at SS | run top-3, runs/gbx_top_cts.rst |
-| Top setup and hold at SS and FF | met | after the tree: -305 ps setup, -19.5 ps hold (the tree step's estimate); at global route without repair -837 ps and -159 ps | run top-3 |
-| Top routability | no overflow | 13,059 after 10 extra global-route iterations, over copies 1 and 2 | run top-3, runs/gbx_top_route.rst |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-7 |
+| Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 52,702 standard cells in the final netlist, 12,960 of them hold buffers (`COMPACT_BLOCKS` = 6): over the ceiling | run port-7, runs/gbx_port_run7.rst |
+| Top's own size | 18,000 planned, ceiling 36,000 | 22,398 after synthesis, 35,440 placed (8,500 port buffers); 42,117 after the tree and the shift session (2,560 and 3,109 hold buffers) | run top-4, runs/gbx_top_run4.rst |
+| Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 70% routed (macros included) | run port-7 |
+| Partition routing | no violation | 0 after 6 passes (20,672, 4,668, 4,038, 206, 10, 0), 41 min on 8 threads; sign-off routing, DRC and LVS pass | run port-7 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (DRC, LVS, routing, equivalence, gate-level bench, crossings, clocks, constraints among them); open: ir, slack, electrical | sign-off run port-7, runs/gbx_port_run7.rst |
+| Partition setup and hold, every mode, SS, TT and FF | met | func and mbist: setup -124.6 ps (476 endpoints), hold -15.6 ps at FF (5 endpoints); shift and capture: hold -43.3 ps at SS (8 endpoints) | sign-off run port-7 |
+| Partition power at the peak-load workload | 70 to 90 mW planned | 116.1 mW (estimate: typical-only SRAM power) | sign-off run port-7 |
+| Partition static IR drop | at most 1.0% | 0.72% VDD, 1.07% VSS (estimate: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-7, `make ir-maps` |
+| Top clock tree | top registers with the copies' registers | copies' clock pins within 10 ps of each other (92 ps apart before); gate groups 799 to 836 ps and ungated registers 802 ps against the copies' 808 ps at SS (views of the partition's tree) | run top-4, runs/gbx_top_run4.rst |
+| Top setup and hold at SS and FF | met | after the tree: -313.8 ps setup, -11.9 ps hold (the tree step's estimate); at global route without repair -738 ps and -87 ps | run top-4 |
+| Top routability | no overflow, no router violation | global route 311 overflow after 10 extra iterations (run top-3: 13,059); detailed route 101 violations after 9 passes (19,004, 3,539, 2,881, 196, 109, 107, 107, 106, 101), 72 min on 10 threads | run top-4 |
 | Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
-| SLVT share | at most 35% of cells | 8.0% partition (final netlist) | run port-6 |
+| SLVT share | at most 35% of cells | 7.1% partition (final netlist), 6.5% top after its tree | run port-7, run top-4, `make check-floorplan` |
 
 ## RTL freeze
 
@@ -65,34 +66,34 @@ clocking and derivations, the review table, two Murphi models, the full RTL of
 both levels, the self-checking testbench with ten runs passing at both
 levels, coverage and the mutation bar at both levels, constraints for the
 modes `func`, `shift`, `mbist` and a capture scenario at both levels, the
-partition to GDS with a whole sign-off run, and the netlist simulations of
-the partition on its final netlist (four-state reset, scan flush through all
-eight chains in WS_INTEST, WS_EXTEST and WS_BYPASS, wrapper, MBIST of its
-nine macros with a faulty-macro run).
+partition to GDS with a whole sign-off run (run port-7), the netlist
+simulations of the partition on its final netlist (four-state reset, scan
+flush through all eight chains in WS_INTEST, WS_EXTEST and WS_BYPASS,
+wrapper, MBIST of its nine macros with a faulty-macro run, and the planted
+faults, each failing), and scan-shift hold repaired in the flow at both
+levels (`flow/common/shift_hold.tcl`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition: static IR drop (1.16% and 1.34% against 1.0%, worst at the bank
-  macros), eight pins over the slew limit at SS and eight scan inputs
-  without a port buffer, functional setup -21.6 ps and hold -8.7 ps, and
-  scan-shift hold up to -267 ps between the wrapper's registers on the raw
-  `tck` tree and the registers behind the clock multiplexer
-  (runs/gbx_port_signoff.rst).
-- Top: after its clock tree it misses setup by 305 ps and hold by 19.5 ps
-  and holds 50,403 standard cells against the ceiling of 36,000 (15,674 of
-  them hold buffers). Its global route ends with 13,059 overflow over copies
-  1 and 2, traced to hold buffers legalized into the band below the copies
-  on paths in the strip (runs/gbx_top_route.rst). Its route is capped for
-  this first pass (10 extra global-route iterations, no repair after global
-  routing, two detailed passes); the detailed route ended with 12,421
-  violations, but the session's time ran out before it wrote its database,
-  so the top has no GDS yet. Its whole sign-off run, flat timing across both
-  levels, its netlist simulations on the final netlist and its IR maps are
-  not run.
-- The ECO of the partition (shift hold, scan input buffers) is scripted and
-  its database routes with no violation (second attempt, with the wires of
-  the macro-pin nets taken off after DRT-1231 stopped the first), but it is
-  not yet finished, judged or part of the flow.
+- Partition (run port-7, runs/gbx_port_run7.rst): 52,702 standard cells
+  against the ceiling of 48,000, 12,960 of them hold buffers from a 15 ps
+  hold margin that also held the scan links; functional setup -124.6 ps
+  (bank address paths through those buffers, no repair after global
+  routing), hold -15.6 ps at FF, shift hold -43.3 ps at the scan inputs,
+  21 pins over the slew limit, and static IR drop on VSS 1.07% against
+  1.0% in the row over the bank macros' upper edges.
+- Top (run top-4, runs/gbx_top_run4.rst): after its tree the estimate
+  misses setup by 313.8 ps and hold by 11.9 ps, and it holds 42,117 cells
+  against the ceiling of 36,000 (8,500 port buffers, 5,669 hold buffers, of
+  which 3,109 for scan shift, where the test controller's registers run on
+  `tck` directly). Its global route ends with 311 overflow (13,059 in run
+  top-3) and its detailed route with 101 violations after nine passes.
+  Its GDS, whole sign-off run, flat timing across both levels, netlist
+  simulations on the final netlist and IR maps of each copy in place are
+  being made from this layout and are not yet recorded here.
+- No timing exception inside one clock has its proof or bench assertion
+  yet (the scan links' hold in `func` and `mbist`, which rests on the scan
+  enable being held low there).
 - The refill margin at 1x400G under a fabric backlog is thin (5.3 cycles, see
   the specification, section Refill rate and margin). No directed run has
   probed it yet.
@@ -110,7 +111,7 @@ folder.
 | `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition's flow through global placement and its abstract, the top through its floorplan, early constraint checks at both levels and the floorplan check; prints `ci: N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
-| `make port-synth port-floorplan port-place port-cts port-route port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `FLOW_THREADS` pins the threads (8); `make port-eco` runs the ECO script (not yet in the flow) |
+| `make port-synth port-floorplan port-place port-cts port-route port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `FLOW_THREADS` pins the threads (8); `make port-eco ECO_MODE=func` runs the ECO script on the routed database (not yet in the flow) |
 | `make top-synth top-floorplan top-place top-cts top-route top-finish` | the top's flow |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make early` | `signoff run --early` on both placed levels |
