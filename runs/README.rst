@@ -131,3 +131,23 @@ before global and detailed routing.
      - 12,421 after two capped passes (no database written)
      -
      - gbx_top_cts.rst, gbx_top_route.rst
+   * - port-7
+     - ``gbx_port``
+     - GDS and a whole sign-off run
+     - -124.6 (sign-off, func SS)
+     - -17,850 (476 endpoints)
+     - 5 at FF (func, worst -15.6); shift 13 at FF, worst -43.3 at SS
+     - 0
+     - 0 (router); sign-off DRC and LVS pass
+     - 10,939 with macros (8,411 cells)
+     - gbx_port_run7.rst
+   * - top-4
+     - ``gbx_top``
+     - GDS
+     - -313.8 after the tree; -738 at global route (no repair)
+     - -124,155; -527,318
+     - worst -11.9 after the tree, -87 at global route
+     - 311 after 10 extra iterations
+     - 101 after nine passes
+     -
+     - gbx_top_run4.rst

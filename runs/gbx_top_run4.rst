@@ -90,3 +90,46 @@ endpoints short of hold, worst -519.3 ps at
 behind the clock multiplexers and the tree delayed to the copies'
 arrival. It inserted 3,109 hold buffers (hold +9.9 ps after). The top then
 held 42,117 cells.
+
+Routing
+=======
+
+Global routing (``grt.tcl``, 6 threads, the tree's non-default rules off)
+ended with 311 overflow after its 10 extra iterations (run top-3: 13,059)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1903631        401500           21.09%             4 /  1 / 28
+  M3             2387168       1022646           42.84%             1 /  2 / 22
+  M4             1824080        430060           23.58%             3 /  0 / 145
+  M5             1814577        435852           24.02%             0 /  2 / 38
+  M6             1209501        275759           22.80%             3 /  1 / 54
+  M7              840297         88341           10.51%             0 /  3 / 24
+
+With no repair after global routing, the global-route parasitics put the
+top at setup -738 ps (TNS -527 ns) and hold -87 ps, in the flow's copy of
+the constraints.
+
+With the overflow a fortieth of run top-3's, the detailed route's cap went
+from two passes to nine (``-droute_end_iter 8``). On 10 threads it took
+72 minutes and ended with 101 violations::
+
+  19,004  3,539  2,881  196  109  107  107  106  101
+
+A first attempt on 10 threads was killed by the kernel for memory (22 GB)
+while the detailed route of the earlier two-pass setting, whose process
+the restart had not stopped, still ran beside it; the run above is the one that
+followed. The flow's antenna check after the route found no violation (the
+kit has no antenna rules) and took about 15 minutes.
+
+Finishing
+=========
+
+The final report stopped in its drop analysis (PSM-0021: M8 and M9 have no
+resistance in the platform); ``final_report_pre.tcl`` now gives them the
+extraction rules' sheet figures. The GDS merges run port-7's partition
+four times with the pool macros' views: 169.5 MB. The final netlist holds
+42,117 cells besides the four copies and three pool macros (the flow's
+cell report: 19,980 timing repair buffers, 606 clock buffers, 4,190
+sequential cells, 6,139 taps). The flow's own static drop at the top was
+12.1 mV on VDD and 9.0 mV on VSS (1.7% and 1.3% of 0.7 V, its own sources;
+sign-off judges with the bumps).
