@@ -58,10 +58,11 @@ flat-timing:
 	failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
+	    tag=$$( [ $$corner = slow ] && echo SS || echo FF ); \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=build/flat-timing \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
-	    FLAT_PORT_NETLIST=$(FLAT_PORT)/layout/final.v FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/$$corner.spef \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$tag.spef \
+	    FLAT_PORT_NETLIST=$(FLAT_PORT)/layout/final.v FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/$$tag.spef \
 	    sta -exit -no_splash -threads 4 scripts/flat_timing.tcl > build/flat-timing-$$mode-$$corner.log 2>&1 || failed=1; \
 	    tail -n 1 build/flat-timing-$$mode-$$corner.log; \
 	  done; \

@@ -135,6 +135,15 @@ during its repair) still found 9,371 endpoints under the margin, against
 the 12,876 at 15 ps: the scan links themselves sit within a few ps of
 their hold need.
 
+A second trial from the same placement held the scan links out of the
+repair after the tree (``set_false_path -hold -to */SI`` in that session
+only, 15 ps margin on the rest) and gave the shift session a 5 ps margin:
+4,188 functional endpoints under the margin, setup met and hold -3.3 ps on
+the tree step's estimate, then 151 shift endpoints (worst -273.2 ps), +5.1
+ps after; 5,432 ``HB4xp67`` and 45,173 cells after both sessions, against
+12,960 and 52,702 in the final netlist of run port-7. It stopped there
+(no route); the flow is unchanged by it.
+
 Next for the partition: the repair after the tree with the scan links held
 out (a false hold to the SI pins in that session only, with the shift
 session holding them at a small margin) and the functional margin kept, the macros' clock lag looked at again against

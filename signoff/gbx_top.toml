@@ -134,96 +134,96 @@ reason = "start acknowledge, done and fail bits from the engine (clk_port) into 
 # the outline (tclsh flow/gbx_top/bumps.tcl build/gbx_port/abstract/gbx_port.lef)
 [power]
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
-  ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-  ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-  ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
-  ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
-  ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
-  ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
-  ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0],
-  ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0],
-  ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
-  ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0],
-  ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0],
-  ["M9", 325.0, 119.0], ["M9", 325.0, 125.0], ["M9", 325.0, 131.0],
-  ["M9", 325.0, 219.0], ["M9", 325.0, 225.0], ["M9", 325.0, 231.0],
-  ["M9", 375.0, 69.0], ["M9", 375.0, 75.0], ["M9", 375.0, 81.0],
-  ["M9", 375.0, 169.0], ["M9", 375.0, 175.0], ["M9", 375.0, 181.0],
-  ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0],
-  ["M9", 425.0, 119.0], ["M9", 425.0, 125.0], ["M9", 425.0, 131.0],
-  ["M9", 425.0, 219.0], ["M9", 425.0, 225.0], ["M9", 425.0, 231.0],
-  ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0],
-  ["M9", 475.0, 169.0], ["M9", 475.0, 175.0], ["M9", 475.0, 181.0],
-  ["M9", 525.0, 19.0], ["M9", 525.0, 25.0], ["M9", 525.0, 31.0],
-  ["M9", 525.0, 119.0], ["M9", 525.0, 125.0], ["M9", 525.0, 131.0],
-  ["M9", 525.0, 219.0], ["M9", 525.0, 225.0], ["M9", 525.0, 231.0],
-  ["M9", 575.0, 69.0], ["M9", 575.0, 75.0], ["M9", 575.0, 81.0],
-  ["M9", 575.0, 169.0], ["M9", 575.0, 175.0], ["M9", 575.0, 181.0],
+  ["M9", 19.2, 19.0], ["M9", 19.2, 25.0], ["M9", 19.2, 31.0],
+  ["M9", 29.2, 19.0], ["M9", 29.2, 25.0], ["M9", 29.2, 31.0],
+  ["M9", 19.2, 119.0], ["M9", 19.2, 125.0], ["M9", 19.2, 131.0],
+  ["M9", 29.2, 119.0], ["M9", 29.2, 125.0], ["M9", 29.2, 131.0],
+  ["M9", 19.2, 219.0], ["M9", 19.2, 225.0], ["M9", 19.2, 231.0],
+  ["M9", 29.2, 219.0], ["M9", 29.2, 225.0], ["M9", 29.2, 231.0],
+  ["M9", 69.2, 69.0], ["M9", 69.2, 75.0], ["M9", 69.2, 81.0],
+  ["M9", 79.2, 69.0], ["M9", 79.2, 75.0], ["M9", 79.2, 81.0],
+  ["M9", 69.2, 169.0], ["M9", 69.2, 175.0], ["M9", 69.2, 181.0],
+  ["M9", 79.2, 169.0], ["M9", 79.2, 175.0], ["M9", 79.2, 181.0],
+  ["M9", 119.2, 19.0], ["M9", 119.2, 25.0], ["M9", 119.2, 31.0],
+  ["M9", 129.2, 19.0], ["M9", 129.2, 25.0], ["M9", 129.2, 31.0],
+  ["M9", 119.2, 119.0], ["M9", 119.2, 125.0], ["M9", 119.2, 131.0],
+  ["M9", 129.2, 119.0], ["M9", 129.2, 125.0], ["M9", 129.2, 131.0],
+  ["M9", 119.2, 219.0], ["M9", 119.2, 225.0], ["M9", 119.2, 231.0],
+  ["M9", 129.2, 219.0], ["M9", 129.2, 225.0], ["M9", 129.2, 231.0],
+  ["M9", 169.2, 69.0], ["M9", 169.2, 75.0], ["M9", 169.2, 81.0],
+  ["M9", 179.2, 69.0], ["M9", 179.2, 75.0], ["M9", 179.2, 81.0],
+  ["M9", 169.2, 169.0], ["M9", 169.2, 175.0], ["M9", 169.2, 181.0],
+  ["M9", 179.2, 169.0], ["M9", 179.2, 175.0], ["M9", 179.2, 181.0],
+  ["M9", 219.2, 19.0], ["M9", 219.2, 25.0], ["M9", 219.2, 31.0],
+  ["M9", 229.2, 19.0], ["M9", 229.2, 25.0], ["M9", 229.2, 31.0],
+  ["M9", 219.2, 119.0], ["M9", 219.2, 125.0], ["M9", 219.2, 131.0],
+  ["M9", 229.2, 119.0], ["M9", 229.2, 125.0], ["M9", 229.2, 131.0],
+  ["M9", 219.2, 219.0], ["M9", 219.2, 225.0], ["M9", 219.2, 231.0],
+  ["M9", 229.2, 219.0], ["M9", 229.2, 225.0], ["M9", 229.2, 231.0],
+  ["M9", 269.2, 69.0], ["M9", 269.2, 75.0], ["M9", 269.2, 81.0],
+  ["M9", 279.2, 69.0], ["M9", 279.2, 75.0], ["M9", 279.2, 81.0],
+  ["M9", 269.2, 169.0], ["M9", 269.2, 175.0], ["M9", 269.2, 181.0],
+  ["M9", 279.2, 169.0], ["M9", 279.2, 175.0], ["M9", 279.2, 181.0],
+  ["M9", 319.2, 19.0], ["M9", 319.2, 25.0], ["M9", 319.2, 31.0],
+  ["M9", 329.2, 19.0], ["M9", 329.2, 25.0], ["M9", 329.2, 31.0],
+  ["M9", 319.2, 119.0], ["M9", 319.2, 125.0], ["M9", 319.2, 131.0],
+  ["M9", 329.2, 119.0], ["M9", 329.2, 125.0], ["M9", 329.2, 131.0],
+  ["M9", 319.2, 219.0], ["M9", 319.2, 225.0], ["M9", 319.2, 231.0],
+  ["M9", 329.2, 219.0], ["M9", 329.2, 225.0], ["M9", 329.2, 231.0],
+  ["M9", 369.2, 69.0], ["M9", 369.2, 75.0], ["M9", 369.2, 81.0],
+  ["M9", 379.2, 69.0], ["M9", 379.2, 75.0], ["M9", 379.2, 81.0],
+  ["M9", 369.2, 169.0], ["M9", 369.2, 175.0], ["M9", 369.2, 181.0],
+  ["M9", 379.2, 169.0], ["M9", 379.2, 175.0], ["M9", 379.2, 181.0],
+  ["M9", 419.2, 19.0], ["M9", 419.2, 25.0], ["M9", 419.2, 31.0],
+  ["M9", 429.2, 19.0], ["M9", 429.2, 25.0], ["M9", 429.2, 31.0],
+  ["M9", 419.2, 119.0], ["M9", 419.2, 125.0], ["M9", 419.2, 131.0],
+  ["M9", 429.2, 119.0], ["M9", 429.2, 125.0], ["M9", 429.2, 131.0],
+  ["M9", 419.2, 219.0], ["M9", 419.2, 225.0], ["M9", 419.2, 231.0],
+  ["M9", 429.2, 219.0], ["M9", 429.2, 225.0], ["M9", 429.2, 231.0],
+  ["M9", 469.2, 69.0], ["M9", 469.2, 75.0], ["M9", 469.2, 81.0],
+  ["M9", 479.2, 69.0], ["M9", 479.2, 75.0], ["M9", 479.2, 81.0],
+  ["M9", 469.2, 169.0], ["M9", 469.2, 175.0], ["M9", 469.2, 181.0],
+  ["M9", 479.2, 169.0], ["M9", 479.2, 175.0], ["M9", 479.2, 181.0],
+  ["M9", 519.2, 19.0], ["M9", 519.2, 25.0], ["M9", 519.2, 31.0],
+  ["M9", 529.2, 19.0], ["M9", 529.2, 25.0], ["M9", 529.2, 31.0],
+  ["M9", 519.2, 119.0], ["M9", 519.2, 125.0], ["M9", 519.2, 131.0],
+  ["M9", 529.2, 119.0], ["M9", 529.2, 125.0], ["M9", 529.2, 131.0],
+  ["M9", 519.2, 219.0], ["M9", 519.2, 225.0], ["M9", 519.2, 231.0],
+  ["M9", 529.2, 219.0], ["M9", 529.2, 225.0], ["M9", 529.2, 231.0],
+  ["M9", 569.2, 69.0], ["M9", 569.2, 75.0], ["M9", 569.2, 81.0],
+  ["M9", 579.2, 69.0], ["M9", 579.2, 75.0], ["M9", 579.2, 81.0],
+  ["M9", 569.2, 169.0], ["M9", 569.2, 175.0], ["M9", 569.2, 181.0],
+  ["M9", 579.2, 169.0], ["M9", 579.2, 175.0], ["M9", 579.2, 181.0],
 ]
 sources.VSS = [
-  ["M9", 20.0, 69.0], ["M9", 20.0, 75.0], ["M9", 20.0, 81.0],
-  ["M9", 30.0, 69.0], ["M9", 30.0, 75.0], ["M9", 30.0, 81.0],
-  ["M9", 20.0, 169.0], ["M9", 20.0, 175.0], ["M9", 20.0, 181.0],
-  ["M9", 30.0, 169.0], ["M9", 30.0, 175.0], ["M9", 30.0, 181.0],
-  ["M9", 70.0, 19.0], ["M9", 70.0, 25.0], ["M9", 70.0, 31.0],
-  ["M9", 80.0, 19.0], ["M9", 80.0, 25.0], ["M9", 80.0, 31.0],
-  ["M9", 70.0, 119.0], ["M9", 70.0, 125.0], ["M9", 70.0, 131.0],
-  ["M9", 80.0, 119.0], ["M9", 80.0, 125.0], ["M9", 80.0, 131.0],
-  ["M9", 70.0, 219.0], ["M9", 70.0, 225.0], ["M9", 70.0, 231.0],
-  ["M9", 80.0, 219.0], ["M9", 80.0, 225.0], ["M9", 80.0, 231.0],
-  ["M9", 120.0, 69.0], ["M9", 120.0, 75.0], ["M9", 120.0, 81.0],
-  ["M9", 130.0, 69.0], ["M9", 130.0, 75.0], ["M9", 130.0, 81.0],
-  ["M9", 120.0, 169.0], ["M9", 120.0, 175.0], ["M9", 120.0, 181.0],
-  ["M9", 130.0, 169.0], ["M9", 130.0, 175.0], ["M9", 130.0, 181.0],
-  ["M9", 170.0, 19.0], ["M9", 170.0, 25.0], ["M9", 170.0, 31.0],
-  ["M9", 180.0, 19.0], ["M9", 180.0, 25.0], ["M9", 180.0, 31.0],
-  ["M9", 170.0, 119.0], ["M9", 170.0, 125.0], ["M9", 170.0, 131.0],
-  ["M9", 180.0, 119.0], ["M9", 180.0, 125.0], ["M9", 180.0, 131.0],
-  ["M9", 170.0, 219.0], ["M9", 170.0, 225.0], ["M9", 170.0, 231.0],
-  ["M9", 180.0, 219.0], ["M9", 180.0, 225.0], ["M9", 180.0, 231.0],
-  ["M9", 220.0, 69.0], ["M9", 220.0, 75.0], ["M9", 220.0, 81.0],
-  ["M9", 230.0, 69.0], ["M9", 230.0, 75.0], ["M9", 230.0, 81.0],
-  ["M9", 220.0, 169.0], ["M9", 220.0, 175.0], ["M9", 220.0, 181.0],
-  ["M9", 230.0, 169.0], ["M9", 230.0, 175.0], ["M9", 230.0, 181.0],
-  ["M9", 270.0, 19.0], ["M9", 270.0, 25.0], ["M9", 270.0, 31.0],
-  ["M9", 280.0, 19.0], ["M9", 280.0, 25.0], ["M9", 280.0, 31.0],
-  ["M9", 270.0, 119.0], ["M9", 270.0, 125.0], ["M9", 270.0, 131.0],
-  ["M9", 280.0, 119.0], ["M9", 280.0, 125.0], ["M9", 280.0, 131.0],
-  ["M9", 270.0, 219.0], ["M9", 270.0, 225.0], ["M9", 270.0, 231.0],
-  ["M9", 280.0, 219.0], ["M9", 280.0, 225.0], ["M9", 280.0, 231.0],
-  ["M9", 320.0, 69.0], ["M9", 320.0, 75.0], ["M9", 320.0, 81.0],
-  ["M9", 330.0, 69.0], ["M9", 330.0, 75.0], ["M9", 330.0, 81.0],
-  ["M9", 320.0, 169.0], ["M9", 320.0, 175.0], ["M9", 320.0, 181.0],
-  ["M9", 330.0, 169.0], ["M9", 330.0, 175.0], ["M9", 330.0, 181.0],
-  ["M9", 370.0, 19.0], ["M9", 370.0, 25.0], ["M9", 370.0, 31.0],
-  ["M9", 380.0, 19.0], ["M9", 380.0, 25.0], ["M9", 380.0, 31.0],
-  ["M9", 370.0, 119.0], ["M9", 370.0, 125.0], ["M9", 370.0, 131.0],
-  ["M9", 380.0, 119.0], ["M9", 380.0, 125.0], ["M9", 380.0, 131.0],
-  ["M9", 370.0, 219.0], ["M9", 370.0, 225.0], ["M9", 370.0, 231.0],
-  ["M9", 380.0, 219.0], ["M9", 380.0, 225.0], ["M9", 380.0, 231.0],
-  ["M9", 420.0, 69.0], ["M9", 420.0, 75.0], ["M9", 420.0, 81.0],
-  ["M9", 430.0, 69.0], ["M9", 430.0, 75.0], ["M9", 430.0, 81.0],
-  ["M9", 420.0, 169.0], ["M9", 420.0, 175.0], ["M9", 420.0, 181.0],
-  ["M9", 430.0, 169.0], ["M9", 430.0, 175.0], ["M9", 430.0, 181.0],
-  ["M9", 470.0, 19.0], ["M9", 470.0, 25.0], ["M9", 470.0, 31.0],
-  ["M9", 480.0, 19.0], ["M9", 480.0, 25.0], ["M9", 480.0, 31.0],
-  ["M9", 470.0, 119.0], ["M9", 470.0, 125.0], ["M9", 470.0, 131.0],
-  ["M9", 480.0, 119.0], ["M9", 480.0, 125.0], ["M9", 480.0, 131.0],
-  ["M9", 470.0, 219.0], ["M9", 470.0, 225.0], ["M9", 470.0, 231.0],
-  ["M9", 480.0, 219.0], ["M9", 480.0, 225.0], ["M9", 480.0, 231.0],
-  ["M9", 520.0, 69.0], ["M9", 520.0, 75.0], ["M9", 520.0, 81.0],
-  ["M9", 530.0, 69.0], ["M9", 530.0, 75.0], ["M9", 530.0, 81.0],
-  ["M9", 520.0, 169.0], ["M9", 520.0, 175.0], ["M9", 520.0, 181.0],
-  ["M9", 530.0, 169.0], ["M9", 530.0, 175.0], ["M9", 530.0, 181.0],
-  ["M9", 570.0, 19.0], ["M9", 570.0, 25.0], ["M9", 570.0, 31.0],
-  ["M9", 580.0, 19.0], ["M9", 580.0, 25.0], ["M9", 580.0, 31.0],
-  ["M9", 570.0, 119.0], ["M9", 570.0, 125.0], ["M9", 570.0, 131.0],
-  ["M9", 580.0, 119.0], ["M9", 580.0, 125.0], ["M9", 580.0, 131.0],
-  ["M9", 570.0, 219.0], ["M9", 570.0, 225.0], ["M9", 570.0, 231.0],
-  ["M9", 580.0, 219.0], ["M9", 580.0, 225.0], ["M9", 580.0, 231.0],
+  ["M9", 24.2, 69.0], ["M9", 24.2, 75.0], ["M9", 24.2, 81.0],
+  ["M9", 24.2, 169.0], ["M9", 24.2, 175.0], ["M9", 24.2, 181.0],
+  ["M9", 74.2, 19.0], ["M9", 74.2, 25.0], ["M9", 74.2, 31.0],
+  ["M9", 74.2, 119.0], ["M9", 74.2, 125.0], ["M9", 74.2, 131.0],
+  ["M9", 74.2, 219.0], ["M9", 74.2, 225.0], ["M9", 74.2, 231.0],
+  ["M9", 124.2, 69.0], ["M9", 124.2, 75.0], ["M9", 124.2, 81.0],
+  ["M9", 124.2, 169.0], ["M9", 124.2, 175.0], ["M9", 124.2, 181.0],
+  ["M9", 174.2, 19.0], ["M9", 174.2, 25.0], ["M9", 174.2, 31.0],
+  ["M9", 174.2, 119.0], ["M9", 174.2, 125.0], ["M9", 174.2, 131.0],
+  ["M9", 174.2, 219.0], ["M9", 174.2, 225.0], ["M9", 174.2, 231.0],
+  ["M9", 224.2, 69.0], ["M9", 224.2, 75.0], ["M9", 224.2, 81.0],
+  ["M9", 224.2, 169.0], ["M9", 224.2, 175.0], ["M9", 224.2, 181.0],
+  ["M9", 274.2, 19.0], ["M9", 274.2, 25.0], ["M9", 274.2, 31.0],
+  ["M9", 274.2, 119.0], ["M9", 274.2, 125.0], ["M9", 274.2, 131.0],
+  ["M9", 274.2, 219.0], ["M9", 274.2, 225.0], ["M9", 274.2, 231.0],
+  ["M9", 324.2, 69.0], ["M9", 324.2, 75.0], ["M9", 324.2, 81.0],
+  ["M9", 324.2, 169.0], ["M9", 324.2, 175.0], ["M9", 324.2, 181.0],
+  ["M9", 374.2, 19.0], ["M9", 374.2, 25.0], ["M9", 374.2, 31.0],
+  ["M9", 374.2, 119.0], ["M9", 374.2, 125.0], ["M9", 374.2, 131.0],
+  ["M9", 374.2, 219.0], ["M9", 374.2, 225.0], ["M9", 374.2, 231.0],
+  ["M9", 424.2, 69.0], ["M9", 424.2, 75.0], ["M9", 424.2, 81.0],
+  ["M9", 424.2, 169.0], ["M9", 424.2, 175.0], ["M9", 424.2, 181.0],
+  ["M9", 474.2, 19.0], ["M9", 474.2, 25.0], ["M9", 474.2, 31.0],
+  ["M9", 474.2, 119.0], ["M9", 474.2, 125.0], ["M9", 474.2, 131.0],
+  ["M9", 474.2, 219.0], ["M9", 474.2, 225.0], ["M9", 474.2, 231.0],
+  ["M9", 524.2, 69.0], ["M9", 524.2, 75.0], ["M9", 524.2, 81.0],
+  ["M9", 524.2, 169.0], ["M9", 524.2, 175.0], ["M9", 524.2, 181.0],
+  ["M9", 574.2, 19.0], ["M9", 574.2, 25.0], ["M9", 574.2, 31.0],
+  ["M9", 574.2, 119.0], ["M9", 574.2, 125.0], ["M9", 574.2, 131.0],
+  ["M9", 574.2, 219.0], ["M9", 574.2, 225.0], ["M9", 574.2, 231.0],
 ]

@@ -14,7 +14,10 @@ for {set column 0} {25.0 + $column * $bump_pitch < $die_width} {incr column} {
     set x [expr {25.0 + $column * $bump_pitch}]
     set y [expr {25.0 + $row * $bump_pitch}]
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set first [expr {$net eq "VDD" ? $m9_offset : $m9_offset + $m9_pitch / 2.0}]
+    # the grid as pdn.tcl draws it (read off run top-4's database): VSS first,
+    # its straps centred half a strap width before m9_offset, VDD half a
+    # pitch after
+    set first [expr {$m9_offset - $m9_width / 2.0 + ($net eq "VDD" ? $m9_pitch / 2.0 : 0.0)}]
     set strap [expr {$first + ceil(($x - $bump_size / 2.0 - $first) / $m9_pitch) * $m9_pitch}]
     for {} {$strap <= $x + $bump_size / 2.0} {set strap [expr {$strap + $m9_pitch}]} {
       foreach dy {-6.0 0.0 6.0} {

@@ -60,6 +60,7 @@ export SCAN_SYNC_FIRST = sync.*stage.*\[0\]
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
+export PRE_RESIZE_TCL = $(FLOW_LEVEL)/place_resize_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair_pre.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair.tcl
 
