@@ -133,3 +133,47 @@ cell report: 19,980 timing repair buffers, 606 clock buffers, 4,190
 sequential cells, 6,139 taps). The flow's own static drop at the top was
 12.1 mV on VDD and 9.0 mV on VSS (1.7% and 1.3% of 0.7 V, its own sources;
 sign-off judges with the bumps).
+
+Sign-off (first whole run of the top)
+=====================================
+
+``signoff run signoff/gbx_top.toml -j 10 --record`` on the finished layout,
+the first whole run of the top, found in its first half hour (the timing
+audits, port by port over some 8,600 ports, and the DRC deck ran on)::
+
+  PASS  size, placement, design, grid, coverage, bench, gatesim,
+        parasitics, corners, macros, power
+  FAIL  structure    24 unread inputs not listed under [[allow]]
+  FAIL  crossings    6,668 crossings with no [[crossing]] entry
+  FAIL  equiv        4,166 of 4,190 registers' next states and the eight
+                     scan outputs differ from the synthesized netlist
+  OPEN  slack        func setup -805.2 ps at SS (5,022 endpoints), hold
+                     -133.1 ps at SS; shift hold -361.0 ps; output hold
+                     -50.8 ps at FF on copy 2's lane outputs
+  OPEN  electrical   5,224 pins over the slew limit at SS, worst 218.9 ns
+                     at the SE pins of the unbuffered scan enable
+  OPEN  ir           error: no bump source on an M9 strap
+  OPEN  lvs          one short, VSS to two lane transmit pins
+  OPEN  routing      101 markers, all on M5 at the south edge
+
+What they show:
+
+- The scan enable is unbuffered: the functional constraints hold
+  ``test_scan_en`` at 0, and placement's repair leaves a net under case
+  analysis alone. The partition frees it for that step
+  (``place_resize_pre.tcl``); the top did not. The top now has the same
+  hook; run top-4 predates it.
+- Every routing marker lies on M5 at y = 0.5 um, between the VSS strap along
+  the core's south edge and the lane transmit pins there: the top's pin
+  script does not keep its M5 pins off the supply straps, as the
+  partition's does.
+- The bump sources of ``signoff/gbx_top.toml`` were written from the planned
+  grid, but ``pdn.tcl`` draws the M9 pairs VSS first and 0.8 um before the
+  planned centres (read off the database: VSS straps centred at 4.2 um +
+  10 um steps, VDD at 9.2 um), so no source lay on a strap. ``bumps.tcl``
+  now writes the straps as drawn, inside the core only. A run of the ir
+  check alone with those sources read VSS at 7.6% (53.4 mV, limit 1.4%)
+  at ``u_port2``: the copies' supply reaches the top's grid poorly, which
+  is left for the next pass at the top's grid.
+- The crossings and equivalence failures are new with this first whole run
+  and are not yet understood beyond what ``signoff/pending`` says.

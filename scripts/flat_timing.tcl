@@ -76,12 +76,26 @@ foreach line [split $text "\n"] {
   if { ![regexp {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s} $line] } {
     continue
   }
+  # a port of the partition is a hierarchical pin here, which can be passed
+  # through but can't start or end a path
+  regsub -all {\-(from|to)(\s+\[get_ports\s)} $line {-through\2} line
   foreach copy $copies {
     eval [in_copy $copy $line]
     incr exceptions
   }
 }
 puts "flat_timing: $exceptions partition exceptions applied in the copies"
+
+# The top's constraints end the scan links at the copies' scan inputs, which
+# the copies' views make endpoints; here those pins are hierarchical, so in
+# the modes that bound the links (func, mbist) the same bound passes through
+# them.
+if { $mode in {func mbist} } {
+  set scan_inputs [get_pins u_port*/test_scan_in*]
+  set_max_delay -ignore_clock_latency 10000 -through $scan_inputs
+  set_false_path -hold -through $scan_inputs
+  puts "flat_timing: the copies' [llength $scan_inputs] scan inputs bounded as links"
+}
 
 # timing
 set_propagated_clock [all_clocks]
@@ -134,16 +148,16 @@ if { $mode eq "func" } {
   set groups {}
   set copy_means {}
   foreach copy $copies {
-    set inputs [get_pins -filter "direction == input" $copy/fab_* $copy/lane_* $copy/pool_*]
-    set outputs [get_pins -filter "direction == output" $copy/fab_* $copy/lane_* $copy/pool_*]
+    set inputs [get_pins -filter "direction == input" [list $copy/fab_* $copy/lane_* $copy/pool_*]]
+    set outputs [get_pins -filter "direction == output" [list $copy/fab_* $copy/lane_* $copy/pool_*]]
     set inside {}
-    foreach pin [all_fanout -from $inputs -flat -endpoints_only] {
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
       set clock_pin [clock_pin_of $pin]
       if { $clock_pin ne "" } {
         lappend inside $clock_pin
       }
     }
-    foreach pin [all_fanin -to $outputs -flat -startpoints_only] {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
       if { [get_property $pin is_clock] } {
         lappend inside $pin
       }
@@ -158,12 +172,12 @@ if { $mode eq "func" } {
   }
   set top_pins {}
   foreach copy $copies {
-    foreach pin [all_fanin -to [get_pins -filter "direction == input" $copy/pool_*] -flat -startpoints_only] {
+    foreach pin [get_fanin -to [get_pins -filter "direction == input" $copy/pool_*] -flat -startpoints_only] {
       if { [get_property $pin is_clock] } {
         lappend top_pins $pin
       }
     }
-    foreach pin [all_fanout -from [get_pins -filter "direction == output" $copy/pool_*] -flat -endpoints_only] {
+    foreach pin [get_fanout -from [get_pins -filter "direction == output" $copy/pool_*] -flat -endpoints_only] {
       set clock_pin [clock_pin_of $pin]
       if { $clock_pin ne "" } {
         lappend top_pins $clock_pin

@@ -191,9 +191,7 @@ sources.VDD = [
   ["M9", 519.2, 219.0], ["M9", 519.2, 225.0], ["M9", 519.2, 231.0],
   ["M9", 529.2, 219.0], ["M9", 529.2, 225.0], ["M9", 529.2, 231.0],
   ["M9", 569.2, 69.0], ["M9", 569.2, 75.0], ["M9", 569.2, 81.0],
-  ["M9", 579.2, 69.0], ["M9", 579.2, 75.0], ["M9", 579.2, 81.0],
   ["M9", 569.2, 169.0], ["M9", 569.2, 175.0], ["M9", 569.2, 181.0],
-  ["M9", 579.2, 169.0], ["M9", 579.2, 175.0], ["M9", 579.2, 181.0],
 ]
 sources.VSS = [
   ["M9", 24.2, 69.0], ["M9", 24.2, 75.0], ["M9", 24.2, 81.0],

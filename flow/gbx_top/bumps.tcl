@@ -19,7 +19,9 @@ for {set column 0} {25.0 + $column * $bump_pitch < $die_width} {incr column} {
     # pitch after
     set first [expr {$m9_offset - $m9_width / 2.0 + ($net eq "VDD" ? $m9_pitch / 2.0 : 0.0)}]
     set strap [expr {$first + ceil(($x - $bump_size / 2.0 - $first) / $m9_pitch) * $m9_pitch}]
-    for {} {$strap <= $x + $bump_size / 2.0} {set strap [expr {$strap + $m9_pitch}]} {
+    # straps stand inside the core only
+    set last [expr {$die_width - $core_margin_x - $m9_width / 2.0}]
+    for {} {$strap <= $x + $bump_size / 2.0 && $strap <= $last} {set strap [expr {$strap + $m9_pitch}]} {
       foreach dy {-6.0 0.0 6.0} {
         lappend points($net) [format {["M9", %.1f, %.1f]} $strap [expr {$y + $dy}]]
       }

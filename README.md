@@ -19,8 +19,11 @@ The design is not signed off. The partition `gbx_port` is rebuilt from
 its RTL (run port-7), routed to zero router violations, finished to GDS and
 judged by a whole `signoff run` (SIGNOFF OPEN: 24 checks pass; IR drop,
 slack and electrical stand in `signoff/pending`). The top `gbx_top` (run
-top-4) is routed with 101 router violations left after nine passes; its
-GDS and its whole sign-off run follow (see below).
+top-4) is routed with 101 router violations left, finished to a GDS that
+holds the four copies, and judged by its first whole `signoff run`, still
+running when these figures were written: of its checks so far, eleven pass
+and structure, crossings, equivalence, slack, electrical, IR drop, LVS and
+routing fail (runs/gbx_top_run4.rst).
 
 ## Targets and results
 
@@ -49,7 +52,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Top routability | no overflow, no router violation | global route 311 overflow after 10 extra iterations (run top-3: 13,059); detailed route 101 violations after 9 passes (19,004, 3,539, 2,881, 196, 109, 107, 107, 106, 101), 72 min on 10 threads | run top-4 |
 | Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
-| SLVT share | at most 35% of cells | 7.1% partition (final netlist), 6.5% top after its tree | run port-7, run top-4, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 7.1% partition, 6.5% top (final netlists) | run port-7, run top-4, `make check-floorplan` |
 
 ## RTL freeze
 
@@ -66,12 +69,15 @@ clocking and derivations, the review table, two Murphi models, the full RTL of
 both levels, the self-checking testbench with ten runs passing at both
 levels, coverage and the mutation bar at both levels, constraints for the
 modes `func`, `shift`, `mbist` and a capture scenario at both levels, the
-partition to GDS with a whole sign-off run (run port-7), the netlist
-simulations of the partition on its final netlist (four-state reset, scan
-flush through all eight chains in WS_INTEST, WS_EXTEST and WS_BYPASS,
-wrapper, MBIST of its nine macros with a faulty-macro run, and the planted
-faults, each failing), and scan-shift hold repaired in the flow at both
-levels (`flow/common/shift_hold.tcl`).
+partition to GDS with a whole sign-off run (run port-7), the top to GDS
+(run top-4), the netlist simulations on both final netlists (four-state
+reset, scan flush through all eight chains in WS_INTEST, WS_EXTEST and
+WS_BYPASS with one copy and all four, wrapper, MBIST of all 39 macros with
+a faulty-macro run, and the planted faults, each failing: `make sim`,
+`make sim-faults`), the floorplan, scan and SLVT checks on both final
+layouts (`make check-floorplan`, 23 of 23; SLVT 7.1% and 6.5%), and
+scan-shift hold repaired in the flow at both levels
+(`flow/common/shift_hold.tcl`).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -82,15 +88,21 @@ Open, each with its figure in `signoff/pending`:
   routing), hold -15.6 ps at FF, shift hold -43.3 ps at the scan inputs,
   21 pins over the slew limit, and static IR drop on VSS 1.07% against
   1.0% in the row over the bank macros' upper edges.
-- Top (run top-4, runs/gbx_top_run4.rst): after its tree the estimate
-  misses setup by 313.8 ps and hold by 11.9 ps, and it holds 42,117 cells
-  against the ceiling of 36,000 (8,500 port buffers, 5,669 hold buffers, of
-  which 3,109 for scan shift, where the test controller's registers run on
-  `tck` directly). Its global route ends with 311 overflow (13,059 in run
-  top-3) and its detailed route with 101 violations after nine passes.
-  Its GDS, whole sign-off run, flat timing across both levels, netlist
-  simulations on the final netlist and IR maps of each copy in place are
-  being made from this layout and are not yet recorded here.
+- Top (run top-4, runs/gbx_top_run4.rst): GDS made; its first whole
+  sign-off run found functional setup -805.2 ps and hold -133.1 ps at SS,
+  shift hold -361.0 ps, 5,224 pins over the slew limit (the scan enable
+  reached 4,180 scan flops unbuffered, fixed in the flow since), 101
+  routing markers and one short at M5 lane pins on the south edge, 24
+  unread inputs not yet allowed, 6,668 unlisted crossings into the copies'
+  pins, an equivalence failure whose cause is not yet found, and an IR
+  check that could not run (bump sources off the drawn M9 straps, fixed
+  since; alone, VSS read 7.6% at copy 2). It holds 42,117 cells against
+  the ceiling of 36,000 (8,500 port buffers, 5,669 hold buffers). The rest
+  of that run, its verdict and the IR maps of each copy in place are not
+  yet recorded. Flat timing across both levels (`make flat-timing`) read
+  func setup -805.2 ps and hold -133.1 ps at SS, -370.4 ps and -149.1 ps
+  at FF, and shift hold -67.2 ps at SS and -127.7 ps at FF; its
+  clock-arrival comparison across the levels is fixed but not yet rerun.
 - No timing exception inside one clock has its proof or bench assertion
   yet (the scan links' hold in `func` and `mbist`, which rests on the scan
   enable being held low there).
