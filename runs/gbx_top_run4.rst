@@ -177,3 +177,31 @@ What they show:
   is left for the next pass at the top's grid.
 - The crossings and equivalence failures are new with this first whole run
   and are not yet understood beyond what ``signoff/pending`` says.
+
+Flat timing
+===========
+
+``make flat-timing`` (both final netlists, each copy's SPEF by ``-path``)
+first stopped on its own faults, which this run exposed: the SPEF names
+(``SS.spef`` and ``FF.spef``, not the corner names), the partition's port
+exceptions, which become hierarchical pins in the flat netlist and are now
+passed through (``-through``), the top's bound on the copies' scan inputs
+likewise, and ``all_fanin``/``all_fanout``, which sta lacks
+(``get_fanin``/``get_fanout``). Then::
+
+  func SS     setup -805.2 ps (TNS -641.7 ns)   hold -133.1 ps
+  func FF     setup -370.4 ps (TNS -5.6 ns)     hold -149.1 ps
+  shift SS    setup met                         hold  -67.2 ps
+  shift FF    setup met                         hold -127.7 ps
+  capture SS  setup met                         hold -361.0 ps
+  (mbist as func, capture FF hold -317.5 ps)
+
+  clocks SS: port registers u_port0 914.5, u_port1 832.1, u_port2 807.2,
+             u_port3 860.6 ps; top registers at the pool ports 963.9 ps
+             (+110.3 ps from the copies' mean)
+
+The copies' clock pins, balanced on the placement estimate to within 10 ps,
+arrive up to 107 ps apart once routed and extracted, and the top's
+registers at the pool ports lag the copies' registers by 110 ps (89 ps at
+FF). That spread, not the logic, is believed to drive most of the top's
+setup and hold misses.

@@ -48,7 +48,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Partition power at the peak-load workload | 70 to 90 mW planned | 116.1 mW (estimate: typical-only SRAM power) | sign-off run port-7 |
 | Partition static IR drop | at most 1.0% | 0.72% VDD, 1.07% VSS (estimate: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-7, `make ir-maps` |
 | Top clock tree | top registers with the copies' registers | copies' clock pins within 10 ps of each other (92 ps apart before); gate groups 799 to 836 ps and ungated registers 802 ps against the copies' 808 ps at SS (views of the partition's tree) | run top-4, runs/gbx_top_run4.rst |
-| Top setup and hold at SS and FF | met | after the tree: -313.8 ps setup, -11.9 ps hold (the tree step's estimate); at global route without repair -738 ps and -87 ps | run top-4 |
+| Top setup and hold, every mode, SS, TT and FF | met | sign-off: func setup -805.2 ps at SS (5,022 endpoints), hold -133.1 ps at SS; shift hold -361.0 ps; output hold -50.8 ps at FF. Flat across both levels: func -805.2 / -133.1 ps at SS, -370.4 / -149.1 ps at FF | sign-off run top-4, `make flat-timing` |
 | Top routability | no overflow, no router violation | global route 311 overflow after 10 extra iterations (run top-3: 13,059); detailed route 101 violations after 9 passes (19,004, 3,539, 2,881, 196, 109, 107, 107, 106, 101), 72 min on 10 threads | run top-4 |
 | Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
@@ -101,8 +101,9 @@ Open, each with its figure in `signoff/pending`:
   of that run, its verdict and the IR maps of each copy in place are not
   yet recorded. Flat timing across both levels (`make flat-timing`) read
   func setup -805.2 ps and hold -133.1 ps at SS, -370.4 ps and -149.1 ps
-  at FF, and shift hold -67.2 ps at SS and -127.7 ps at FF; its
-  clock-arrival comparison across the levels is fixed but not yet rerun.
+  at FF, and shift hold -67.2 ps at SS and -127.7 ps at FF; the copies'
+  port registers arrive 107 ps apart at SS and the top's registers at the
+  pool ports 110 ps after the copies' mean, against 30 ps.
 - No timing exception inside one clock has its proof or bench assertion
   yet (the scan links' hold in `func` and `mbist`, which rests on the scan
   enable being held low there).
