@@ -143,7 +143,7 @@ before global and detailed routing.
      - gbx_port_run7.rst
    * - top-4
      - ``gbx_top``
-     - GDS
+     - GDS and a whole sign-off run (FAIL)
      - -313.8 after the tree; -738 at global route (no repair)
      - -124,155; -527,318
      - worst -11.9 after the tree, -87 at global route

@@ -138,8 +138,18 @@ Sign-off (first whole run of the top)
 =====================================
 
 ``signoff run signoff/gbx_top.toml -j 10 --record`` on the finished layout,
-the first whole run of the top, found in its first half hour (the timing
-audits, port by port over some 8,600 ports, and the DRC deck ran on)::
+the first whole run of the top, took 65 minutes (most of it in the timing
+audits, port by port, and the DRC deck) and ended::
+
+  SIGNOFF FAIL gbx_top (not signed off): 18 passed; failed: equiv,
+  structure, crossings; open: routing, ir, drc, lvs, slack, clocks,
+  electrical, levels; not applicable: frozen, antenna, rebuilt, faults,
+  record
+
+The three failures had no pending row when the run began (they are listed
+now). Besides the passes (lock, size, placement, design, grid, coverage,
+bench, gatesim, parasitics, corners, macros, power, mutants, rtl,
+constrained, exceptions, sdc, goals), its findings were::
 
   PASS  size, placement, design, grid, coverage, bench, gatesim,
         parasitics, corners, macros, power
@@ -155,6 +165,11 @@ audits, port by port over some 8,600 ports, and the DRC deck ran on)::
   OPEN  ir           error: no bump source on an M9 strap
   OPEN  lvs          one short, VSS to two lane transmit pins
   OPEN  routing      101 markers, all on M5 at the south edge
+  OPEN  drc          4 M5.AUX.3 markers (M5 bends) at the same pins
+  OPEN  clocks       port skew clk_fab 136.4 ps at SS (against 100), tck
+                     in shift 527.8 ps (against 500); 16 clock pins over
+                     60 ps of slew at TT
+  OPEN  levels       the partition's own run is OPEN, not PASS
 
 What they show:
 

@@ -20,10 +20,11 @@ its RTL (run port-7), routed to zero router violations, finished to GDS and
 judged by a whole `signoff run` (SIGNOFF OPEN: 24 checks pass; IR drop,
 slack and electrical stand in `signoff/pending`). The top `gbx_top` (run
 top-4) is routed with 101 router violations left, finished to a GDS that
-holds the four copies, and judged by its first whole `signoff run`, still
-running when these figures were written: of the checks it had finished,
-thirteen pass and structure, crossings, equivalence, slack, electrical, IR
-drop, LVS and routing fail (runs/gbx_top_run4.rst).
+holds the four copies, and judged by its first whole `signoff run`
+(SIGNOFF FAIL: 18 checks pass; structure, crossings and equivalence fail
+with no pending row when the run began, and routing, IR drop, DRC, LVS,
+slack, clocks, electrical and levels stand in `signoff/pending`;
+runs/gbx_top_run4.rst).
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
@@ -101,8 +102,9 @@ Open, each with its figure in `signoff/pending`:
   since; run alone, it read VDD 6.2% and VSS 7.6% against 1.4%, maps
   runs/gbx_top_ir_vdd.png and runs/gbx_top_ir_vss.png, estimates). It
   holds 42,117 cells against the ceiling of 36,000 (8,500 port buffers,
-  5,669 hold buffers). The rest of that run and its verdict are not yet
-  recorded. Flat timing across both levels (`make flat-timing`) read
+  5,669 hold buffers). The run also found four DRC markers (M5 bends at
+  the same south-edge pins) and clock port skew over the bound on `clk_fab`
+  (136 ps against 100) and `tck` in shift; its verdict is SIGNOFF FAIL. Flat timing across both levels (`make flat-timing`) read
   func setup -805.2 ps and hold -133.1 ps at SS, -370.4 ps and -149.1 ps
   at FF, and shift hold -67.2 ps at SS and -127.7 ps at FF; the copies'
   port registers arrive 107 ps apart at SS and the top's registers at the
