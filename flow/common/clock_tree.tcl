@@ -20,6 +20,38 @@ proc detach_macro_clocks { {masters *} } {
   puts "Clock tree: [llength $::detached_macro_clocks] macro clock pins detached"
 }
 
+# The hooks time the tree on placement parasitics in the tree step. After
+# global routing they run again on the router's parasitics, where the clock
+# nets' detours show (run top-5: nets to the copies routed at 1.4 to 2 times
+# their Steiner length).
+set clock_parasitics -placement
+
+# The router takes the hooks' edits in an incremental pass, which must be
+# closed before the parasitics are estimated and opened again after. New
+# stages are legalized before they are routed: legalizing them after the
+# last estimate moved cells on the copies' feed net, and its new route moved
+# copy 3's clk_port pin by 27 ps.
+proc estimate_clock_parasitics { } {
+  if { $::clock_parasitics eq "-global_routing" } {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# first free index of a stage name, so that hooks can run a second time
+proc free_stage_index { prefix start } {
+  set block [ord::get_db_block]
+  set index $start
+  while { [$block findInst clkbuf_$prefix$index] != "NULL" || [$block findNet clknet_$prefix$index] != "NULL" } {
+    incr index
+  }
+  return $index
+}
+
 # the net a clock net is buffered from, through the tree's own buffers only
 # (the builder's delay buffers among them)
 proc clock_root { net } {
@@ -70,7 +102,7 @@ proc attach_macro_clocks { clock lag buffer {feed leaf} } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   set target [expr { [register_latency $clock] + $lag }]
   set leaves {}
   foreach inst [$block getInsts] {
@@ -157,7 +189,7 @@ proc attach_macro_clocks { clock lag buffer {feed leaf} } {
   }
 
   # lengthen the chains that arrive early, one stage a round
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   for { set round 0 } { $round < 16 } { incr round } {
     set added 0
     dict for {inst_name chain} $chains {
@@ -184,7 +216,7 @@ proc attach_macro_clocks { clock lag buffer {feed leaf} } {
     if { $added == 0 } {
       break
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
   }
 
   dict for {inst_name chain} $chains {
@@ -259,7 +291,7 @@ proc balance_gated_clocks { root_net buffer tolerance } {
       lappend ungated $iterm
     }
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   set target [mean_sink_arrival $ungated]
   set sinks_of {}
   foreach gate $gates {
@@ -304,7 +336,7 @@ proc balance_gated_clocks { root_net buffer tolerance } {
     if { $added == 0 } {
       break
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
   }
   foreach gate $gates {
     set name [$gate getName]
@@ -361,7 +393,7 @@ proc delay_register_root { root_net block_master clock_pin insertion buffer tole
   if { [llength $copies] == 0 } {
     utl::error FLW 815 "no instance of $block_master"
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   set target [expr { [mean_sink_arrival $copies] + $insertion }]
   set driver [$root getFirstOutput]
   lassign [$driver getAvgXY] found x y
@@ -372,10 +404,11 @@ proc delay_register_root { root_net block_master clock_pin insertion buffer tole
       break
     }
     # the new stage goes between the driver and the chain's first stage
-    set stage [odb::dbInst_create $block $master clkbuf_root_$stages]
+    set suffix [free_stage_index root_ $stages]
+    set stage [odb::dbInst_create $block $master clkbuf_root_$suffix]
     place_on_row $stage $x $y
     $stage setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clknet_root_$stages]
+    set output [odb::dbNet_create $block clknet_root_$suffix]
     $output setSigType CLOCK
     foreach iterm [$root getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -387,7 +420,7 @@ proc delay_register_root { root_net block_master clock_pin insertion buffer tole
     [$stage findITerm A] connect $root
     [$stage findITerm Y] connect $output
     incr stages
-    estimate_parasitics -placement
+    estimate_clock_parasitics
   }
   puts "Clock tree: $stages buffers at the root of $root_net, registers at\
     [format %.1f [mean_sink_arrival $registers]] against the copies' [format %.1f $target]"
@@ -414,7 +447,7 @@ proc trim_register_root { root_net block_master clock_pin insertion tolerance } 
       lappend registers $iterm
     }
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   set target [block_register_arrival $block_master $clock_pin $insertion]
   set before [mean_sink_arrival $registers]
   set removed 0
@@ -439,7 +472,7 @@ proc trim_register_root { root_net block_master clock_pin insertion tolerance } 
     odb::dbInst_destroy $head
     odb::dbNet_destroy $output
     incr removed
-    estimate_parasitics -placement
+    estimate_clock_parasitics
   }
   puts "Clock tree: $removed stages off the head of $root_net, registers at\
     [format %.1f [mean_sink_arrival $registers]] against the copies' [format %.1f $target] (was [format %.1f $before])"
@@ -498,7 +531,7 @@ proc retap_gated_clocks { root_net target buffer tolerance } {
       lappend gates $inst
     }
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   # each net of the tree driven by one of its buffers, with its arrival
   set taps {}
   foreach net [clock_tree_nets $root] {
@@ -574,7 +607,7 @@ proc retap_gated_clocks { root_net target buffer tolerance } {
       set input $output
     }
     $clock_pin connect $input
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     while { [llength $added_insts] < $count + 12 && [mean_sink_arrival $sinks] < $target - $tolerance } {
       set stage [odb::dbInst_create $block $master clkbuf_tap_${index}_[llength $added_insts]]
       place_on_row $stage $gx $gy
@@ -588,7 +621,7 @@ proc retap_gated_clocks { root_net target buffer tolerance } {
       lappend added_insts $stage
       lappend added_nets $output
       set input $output
-      estimate_parasitics -placement
+      estimate_clock_parasitics
     }
     set after [mean_sink_arrival $sinks]
     if { abs($after - $target) > abs($before - $target) } {
@@ -600,7 +633,7 @@ proc retap_gated_clocks { root_net target buffer tolerance } {
       foreach added $added_nets {
         odb::dbNet_destroy $added
       }
-      estimate_parasitics -placement
+      estimate_clock_parasitics
       puts "Clock tree: $name stays on [$original getName], registers at\
         [format %.1f [mean_sink_arrival $sinks]] against [format %.1f $target] (fed anew: [format %.1f $after])"
     } else {
@@ -609,6 +642,70 @@ proc retap_gated_clocks { root_net target buffer tolerance } {
     }
     incr index
   }
+}
+
+# After global routing the gated branches are only lengthened: each clock
+# gate below the root whose registers arrive early gets one more stage at
+# its clock pin a round, until its registers come within tolerance of the
+# target. retap_gated_clocks, run a second time, would leave the first
+# run's chains behind without loads. In the study of run top-5's global
+# route, re-balancing the copies and the register root left the spill
+# registers 61 (west) and 72 ps (east) ahead of the copies' registers.
+proc delay_gated_clocks { root_net target buffer tolerance } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [$block findNet $root_net]
+  if { $root == "NULL" } {
+    utl::error FLW 816 "no clock net $root_net"
+  }
+  set gates {}
+  foreach iterm [clock_sinks_below $root] {
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+  estimate_clock_parasitics
+  set before [dict create]
+  foreach gate $gates {
+    set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+    dict set before [$gate getName] [mean_sink_arrival $sinks]
+  }
+  set added 0
+  for { set round 0 } { $round < 8 } { incr round } {
+    set stages 0
+    foreach gate $gates {
+      set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+      if { [mean_sink_arrival $sinks] >= $target - $tolerance } {
+        continue
+      }
+      set clock_pin [$gate findITerm CLK]
+      set input [$clock_pin getNet]
+      lassign [$gate getLocation] gx gy
+      set suffix [free_stage_index gate_ 0]
+      set stage [odb::dbInst_create $block $master clkbuf_gate_$suffix]
+      place_on_row $stage $gx $gy
+      $stage setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_gate_$suffix]
+      $output setSigType CLOCK
+      $clock_pin disconnect
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      $clock_pin connect $output
+      incr stages
+    }
+    if { $stages == 0 } {
+      break
+    }
+    incr added $stages
+    estimate_clock_parasitics
+  }
+  foreach gate $gates {
+    set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+    puts "Clock tree: [$gate getName]'s registers at [format %.1f [mean_sink_arrival $sinks]]\
+      against [format %.1f $target] (was [format %.1f [dict get $before [$gate getName]]])"
+  }
+  puts "Clock tree: $added stages at [llength $gates] gates below $root_net"
 }
 
 # A clock gate placed by its enable logic may stand far from its branch,
@@ -668,7 +765,7 @@ proc balance_block_clocks { block_master clock_pin buffer tolerance } {
   if { [llength $pins] == 0 } {
     utl::error FLW 815 "no instance of $block_master"
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   set target -1e9
   foreach iterm $pins {
     set target [expr { max($target, [get_property [get_pins [$iterm getName]] arrival_max_rise]) }]
@@ -681,17 +778,18 @@ proc balance_block_clocks { block_master clock_pin buffer tolerance } {
     set stages 0
     while { $stages < 12 && [get_property [get_pins [$iterm getName]] arrival_max_rise] < $target - $tolerance } {
       set input [$iterm getNet]
-      set stage [odb::dbInst_create $block $master clkbuf_block_${clock_pin}_${index}_$stages]
+      set suffix [free_stage_index block_${clock_pin}_${index}_ $stages]
+      set stage [odb::dbInst_create $block $master clkbuf_block_${clock_pin}_${index}_$suffix]
       place_on_row $stage $x $y
       $stage setPlacementStatus PLACED
-      set output [odb::dbNet_create $block clknet_block_${clock_pin}_${index}_$stages]
+      set output [odb::dbNet_create $block clknet_block_${clock_pin}_${index}_$suffix]
       $output setSigType CLOCK
       $iterm disconnect
       [$stage findITerm A] connect $input
       [$stage findITerm Y] connect $output
       $iterm connect $output
       incr stages
-      estimate_parasitics -placement
+      estimate_clock_parasitics
     }
     puts "Clock tree: $name's $clock_pin on $stages buffers, [format %.1f [get_property [get_pins [$iterm getName]] arrival_max_rise]]\
       against the latest copy's [format %.1f $target] (was [format %.1f $before])"

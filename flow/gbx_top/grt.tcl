@@ -11,8 +11,29 @@ source $::env(FLOW_COMMON)/grt_pre.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# The copies' clock pins and the top's register root are balanced again on
+# the global route's parasitics. In run top-5 the tree step left the copies'
+# pins 8 to 117 ps early on the placement estimate, because the nets that
+# feed them route around the pool macros, and the global route's estimate
+# came within 10 ps of the extracted arrivals.
 set_propagated_clock [all_clocks]
+source $::env(FLOW_COMMON)/clock_tree.tcl
+set clock_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+balance_block_clocks gbx_port clk_port BUFx4f_ASAP7_75t_L 5
+balance_block_clocks gbx_port tck BUFx4f_ASAP7_75t_L 5
+set insertion [liberty_insertion_delay $::env(PORT_LIB_SLOW_FILE) clk_port]
+delay_register_root clk_port_core gbx_port clk_port $insertion BUFx4f_ASAP7_75t_L 10
+trim_register_root clk_port_core gbx_port clk_port $insertion 10
+delay_gated_clocks clk_port_core [block_register_arrival gbx_port clk_port $insertion] \
+  BUFx4f_ASAP7_75t_L 10
+detailed_placement
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+report_clock_latency -clock clk_port -include_internal_latency -digits 1
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
