@@ -219,6 +219,19 @@ switch $step {
         }
       }
     }
+    # The nets of the markers that an earlier attempt of this route left
+    # (eco_marker_nets.txt) are routed again too: run port-9's second round
+    # stuck at 17 to 30 markers, mostly M2 shorts between routed and kept
+    # wires, which the router cannot mend while the kept wires stay.
+    set marker_file $::env(RESULTS_DIR)/eco_marker_nets.txt
+    set marker_nets 0
+    foreach name [dict keys [read_touched $marker_file]] {
+      if { ![dict exists $touched $name] } {
+        dict set touched $name 1
+        incr marker_nets
+      }
+    }
+    puts "ECO route: $marker_nets nets of earlier markers added"
     foreach name [dict keys $touched] {
       set net [$block findNet $name]
       if { $net ne "NULL" && [$net getWire] ne "NULL" } {
@@ -249,13 +262,70 @@ switch $step {
     }
     puts "ECO route: guides kept on $guided nets"
 
-    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+    set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+    set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
     append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     detailed_route {*}$route_args
+
+    # Markers left after the last pass: their nets (and the signal nets of a
+    # standard cell named in one) go into eco_marker_nets.txt for the next
+    # attempt, and this attempt fails.
+    set markers 0
+    set names [dict create]
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if { [string match "violation type:*" [string trim $line]] } {
+        incr markers
+      }
+      if { ![string match "srcs:*" [string trim $line]] } {
+        continue
+      }
+      foreach source [lrange [split [string trim $line]] 1 end] {
+        if { [string match "net:*" $source] } {
+          set name [string range $source 4 end]
+          set net [$block findNet $name]
+          if { $net eq "NULL" } {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          if { $net eq "NULL" } {
+            utl::error FLW 843 "marker net $name is not in the design"
+          }
+          if { [$net getSigType] ni {POWER GROUND} } {
+            dict set names [$net getName] 1
+          }
+        } elseif { [string match "inst:*" $source] } {
+          set inst [$block findInst [string range $source 5 end]]
+          if { $inst eq "NULL" } {
+            set inst [$block findInst [string map {\\ {}} [string range $source 5 end]]]
+          }
+          if { $inst eq "NULL" } {
+            utl::error FLW 844 "marker cell $source is not in the design"
+          }
+          if { [[$inst getMaster] isBlock] } {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+              dict set names [$net getName] 1
+            }
+          }
+        }
+      }
+    }
+    close $channel
+    if { $markers > 0 } {
+      set channel [open $marker_file a]
+      foreach name [dict keys $names] {
+        puts $channel $name
+      }
+      close $channel
+      utl::error FLW 842 "the ECO route left $markers markers; their [dict size $names] nets go into eco_marker_nets.txt"
+    }
     if { ![design_is_routed] } {
-      utl::error FLW 832 "the ECO route left nets unrouted"
+      utl::error FLW 841 "the ECO route left nets unrouted"
     }
 
     set routed 0

@@ -61,13 +61,20 @@ $(PORT_RESULTS)/5_route.odb:
 # ECO on the routed database (eco.tcl): the routed wires' parasitics, then
 # one repair session a mode and corner (func at SS repairs slew, setup and
 # hold; the others hold, and func at FF capacitance too), then a route of the
-# nets that the repairs touched, every other wire kept; a second round
-# repairs what the first one's new wires moved. The first route stays as
-# 5_route_first.odb; the ECO's result becomes 5_route.odb.
-ECO_ROUNDS ?= 1 2
+# nets that the repairs touched, every other wire kept; each later round
+# repairs what the round before it moved. A session times only the corner
+# it loads, and in run port-9's first round the FF hold buffers cost 126 ps
+# of SS setup on input port paths, so the last round repairs at FF first and
+# ends with the SS sessions. The first route stays as 5_route_first.odb; the
+# ECO's result becomes 5_route.odb.
+ECO_ROUNDS ?= 1 2 3
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
+# an ECO route attempt ends after this many passes; the nets of markers left
+# are routed again in the next attempt (run port-9's first round converged
+# in its nineteenth pass)
+ECO_ROUTE_PASSES ?= 20
 ECO_RUN = $(PORT_FLOW) run RUN_SCRIPT=$(PORT_ROOT)/flow/gbx_port/eco.tcl \
   PORT_CONSTRAINTS=$(PORT_ROOT)/constraints/gbx_port \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
@@ -79,20 +86,27 @@ port-eco: | $(PORT_RESULTS)/5_route.odb
 	for round in $(ECO_ROUNDS); do \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract ECO_STEP=extract \
 	    ECO_INPUT=$$input ECO_OUTPUT=none || exit 1; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_func_slow ECO_STEP=repair ECO_MODE=func CORNERS=slow \
-	    ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_$${round}_1.odb || exit 1; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_shift_slow ECO_STEP=repair ECO_MODE=shift CORNERS=slow \
-	    ECO_INPUT=5_4_eco_$${round}_1.odb ECO_OUTPUT=5_4_eco_$${round}_2.odb || exit 1; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_func_fast ECO_STEP=repair ECO_MODE=func CORNERS=fast \
-	    ECO_INPUT=5_4_eco_$${round}_2.odb ECO_OUTPUT=5_4_eco_$${round}_3.odb || exit 1; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_shift_fast ECO_STEP=repair ECO_MODE=shift CORNERS=fast \
-	    ECO_INPUT=5_4_eco_$${round}_3.odb ECO_OUTPUT=5_4_eco_$${round}_4.odb || exit 1; \
-	  rm -f $(PORT_RESULTS)/eco_access_pins.txt; \
+	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
+	    sessions="func:fast shift:fast shift:slow func:slow"; \
+	  else \
+	    sessions="func:slow shift:slow func:fast shift:fast"; \
+	  fi; \
+	  session_input=$$input; step=0; \
+	  for session in $$sessions; do \
+	    mode=$${session%:*}; corner=$${session#*:}; step=$$((step + 1)); \
+	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$${mode}_$$corner ECO_STEP=repair ECO_MODE=$$mode CORNERS=$$corner \
+	      ECO_INPUT=$$session_input ECO_OUTPUT=5_4_eco_$${round}_$$step.odb || exit 1; \
+	    session_input=5_4_eco_$${round}_$$step.odb; \
+	  done; \
+	  rm -f $(PORT_RESULTS)/eco_access_pins.txt $(PORT_RESULTS)/eco_marker_nets.txt; \
 	  for attempt in 1 2 3 4; do \
 	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_route ECO_STEP=route ECO_MACRO_NETS=$$([ $$round = 1 ] && echo 1 || echo 0) \
+	      DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
 	      ECO_INPUT=5_4_eco_$${round}_4.odb ECO_OUTPUT=5_4_eco_$$round.odb && break; \
+	    cp $(PORT_BUILD)/logs/5_4_eco_$${round}_route.log $(PORT_BUILD)/logs/5_4_eco_$${round}_route_$$attempt.log; \
 	    grep -o 'DRT-1231\] Pin [^ ]* does not' $(PORT_BUILD)/logs/5_4_eco_$${round}_route.log | cut -d' ' -f3 \
-	      >> $(PORT_RESULTS)/eco_access_pins.txt || exit 1; \
+	      >> $(PORT_RESULTS)/eco_access_pins.txt; \
+	    grep -q 'DRT-1231\|FLW-0842' $(PORT_BUILD)/logs/5_4_eco_$${round}_route.log || exit 1; \
 	    [ $$attempt -lt 4 ] || exit 1; \
 	  done; \
 	  input=5_4_eco_$$round.odb; \
