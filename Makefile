@@ -9,6 +9,7 @@ all: handoff
 include flow/gbx_port/port.mk
 include flow/gbx_top/top.mk
 include scripts/sim.mk
+include scripts/ir_spread.mk
 
 # the top reads the partition's abstract
 $(TOP_RESULTS)/1_synth.odb: | $(PORT_BUILD)/abstract/gbx_port.lef
@@ -121,6 +122,8 @@ signoff:
 	$(MAKE) scan-enable-proof || failed=1; \
 	$(MAKE) scan-enable-proof-fault || failed=1; \
 	$(MAKE) ir-maps || failed=1; \
+	$(MAKE) ir-spread || failed=1; \
+	$(MAKE) ir-spread-fault || failed=1; \
 	$(MAKE) sim || failed=1; \
 	TOP_ODB=build/gbx_top/results/6_final.odb PORT_ODB=build/gbx_port/results/6_final.odb $(MAKE) check-floorplan || failed=1; \
 	exit $$failed

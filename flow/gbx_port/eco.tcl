@@ -115,6 +115,33 @@ switch $step {
     }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+    # repair_timing -hold can stop short of a few endpoints (RSZ-0064) that
+    # have setup slack to spare: in run port-10's third round, three input
+    # port paths into u_tx.u_input.beat_data held at -3.1 ps at SS with 107 ps
+    # of setup slack. Each gets a delay cell at its pin where the session can
+    # see that setup allows one, so only with the slow corner loaded.
+    set mended 0
+    if { "slow" in $::env(CORNERS) } {
+      set hold_cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_R] 0]
+      # the endpoints first, since an insertion leaves the found paths stale
+      set misses {}
+      foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if { [get_property $pin slack_max] >= 60 } {
+          lappend misses $pin
+        }
+      }
+      set index 0
+      foreach pin [lsort -unique $misses] {
+        while { [$block findInst eco_hold_$index] ne "NULL" } {
+          incr index
+        }
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        incr mended
+      }
+    }
+    puts "ECO $mode at $corner: $mended hold misses mended by a delay cell"
+
     # Only new and resized cells move, so that the wires of every other net
     # still meet their pins.
     set locked {}
