@@ -28,7 +28,8 @@ set margin $::env(SHIFT_HOLD_MARGIN)
 
 # the shift mode's constraints, with port budgets at the tree's mean arrival
 set ::clock_tree_built 1
-file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/4_2_shift.sdc
+source $::env(FLOW_COMMON)/shift_sdc.tcl
+write_shift_flow_sdc $::env(SHIFT_SDC) $::env(RESULTS_DIR)/4_2_shift.sdc
 load_design $input 4_2_shift.sdc
 set_propagated_clock [all_clocks]
 

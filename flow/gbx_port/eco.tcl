@@ -14,6 +14,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/shift_sdc.tcl
 
 set step $::env(ECO_STEP)
 set input $::env(ECO_INPUT)
@@ -90,7 +91,11 @@ switch $step {
     foreach loaded $::env(CORNERS) {
       read_spef -corner $loaded $spef
     }
-    file copy -force $::env(PORT_CONSTRAINTS)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
+    if { $mode eq "shift" } {
+      write_shift_flow_sdc $::env(PORT_CONSTRAINTS)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
+    } else {
+      file copy -force $::env(PORT_CONSTRAINTS)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
+    }
     read_sdc $::env(RESULTS_DIR)/eco_$mode.sdc
     set_propagated_clock [all_clocks]
     puts "ECO $mode at $corner before repair"
@@ -378,7 +383,11 @@ switch $step {
     foreach loaded $::env(CORNERS) {
       read_spef -corner $loaded $spef
     }
-    file copy -force $::env(PORT_CONSTRAINTS)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
+    if { $mode eq "shift" } {
+      write_shift_flow_sdc $::env(PORT_CONSTRAINTS)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
+    } else {
+      file copy -force $::env(PORT_CONSTRAINTS)/$mode.sdc $::env(RESULTS_DIR)/eco_$mode.sdc
+    }
     read_sdc $::env(RESULTS_DIR)/eco_$mode.sdc
     set_propagated_clock [all_clocks]
     puts "ECO report: $mode at $::env(CORNERS)"
