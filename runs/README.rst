@@ -194,3 +194,23 @@ before global and detailed routing.
      -
      -
      - gbx_top_run6.rst
+   * - port-10
+     - ``gbx_port``
+     - GDS; whole sign-off run cut off (no verdict, no record)
+     - -42.3 (sign-off, func SS)
+     - -400 (22 endpoints)
+     - func 7 at FF, worst -6.5; shift 648 at SS, worst -55.2
+     - 0
+     - 0 (router); sign-off DRC and LVS pass
+     -
+     - gbx_port_run10.rst
+   * - top-7
+     - ``gbx_top``
+     - GDS; whole sign-off run cut off (no verdict, no record)
+     - -284.0 (sign-off, func SS)
+     - -147,400 (3,172 endpoints)
+     - 362 at FF (func, worst -43.9); shift 4,259 at FF, worst -311.7 at SS
+     - not recorded
+     - 0 after eight passes; sign-off routing and LVS pass
+     -
+     - gbx_top_run7.rst

@@ -15,33 +15,26 @@ project Tcl hooks: four copies of the hardened partition `gbx_port` and the top
 
 ![gbx_port routed](runs/gbx_port_final.png)
 
-The design is not signed off. The partition `gbx_port` (run port-8) is
-rebuilt from its floorplan with a routed ECO, routed to zero router
-violations, finished to GDS and judged by whole `signoff run`s: 23 checks
-pass in the first, DRC, LVS, equivalence, gate-level bench and mutants among them, and
-its static IR drop (0.58%) is within the limit; slack and electrical stand open in `signoff/pending`, and the run's
-first run's verdict was SIGNOFF FAIL only because its crossing list missed
-one chain end, its pending list still held the IR row that now passes, and
-its figures were not yet recorded; with those mended, a second whole run on
-the same layout ended SIGNOFF OPEN, 25 checks passing
-(runs/gbx_port_run8.rst). Run port-9 replaced that ECO with one that
-keeps every wire it does not touch, the clock tree's included, and
-repairs one mode and corner a session: its first round routed clean but
-left setup at -126.4 ps (hold buffers added at FF on input port paths cost
-setup at SS), and its second round's route had not converged when the
-session ended (runs/gbx_port_run9.rst); run port-8 stays the partition's
-signed-off layout. The top `gbx_top` (run
-top-5) is routed with 2 router violations left (run top-4: 101), finished
-to a GDS that holds the four copies of run port-8, and judged by a whole
-`signoff run`: 22 checks pass, structure, equivalence, crossings, LVS and
-DRC among them; routing, IR drop, slack, clocks, electrical and levels
-stand open, and the verdict is SIGNOFF FAIL only because the pending list
-still held the DRC row of run top-4 (runs/gbx_top_run5.rst). Run top-6
-rebuilt the top on a new grid (every bump over three M9 straps of its net,
-wider M8, denser M7 over the copies), with test_mode buffered and the
-platform's clock wire in the estimate; it reached global routing, and its
-detailed route was stopped by the machine's memory limit, so it has no
-sign-off figures (runs/gbx_top_run6.rst).
+The design is not signed off. Neither level has passed a whole `signoff
+run`. The latest finished layouts are runs port-10 (partition) and top-7
+(top), both routed with no router violation and finished to GDS on the
+flow of commit de66e54; their whole sign-off runs were cut off when the
+machine they ran on was shut down, before their last checks, so they have
+no verdict and no figures in `runs/signoff.csv`, and the layouts went with
+the machine. Run port-10's run had passed 22 checks (DRC, LVS, IR drop,
+electrical, routing, equivalence, crossings, gate-level bench and mutants
+among them) and read slack open: func setup -42.3 ps at SS on input port
+paths and shift hold -55.2 ps at SS (runs/gbx_port_run10.rst). Run
+top-7's run had passed 15 (LVS, routing, structure, equivalence,
+crossings, gate-level bench among them) and read slack, electrical and
+IR drop open: func setup -284.0 ps at SS, shift hold -311.7 ps, IR drop
+2.58% against 1.4% (runs/gbx_top_run7.rst). The last layouts with whole
+sign-off runs on record are runs port-8 (SIGNOFF OPEN: slack, electrical;
+runs/gbx_port_run8.rst) and top-5 (SIGNOFF FAIL; runs/gbx_top_run5.rst).
+The flow's shift sessions held the scan enable at the port, which leaves
+every register behind a clock gate untimed in OpenSTA; commit aead508
+holds it at the scan flops' SE pins instead, and no layout has been built
+with that change yet.
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
@@ -49,8 +42,11 @@ sign-off figures (runs/gbx_top_run6.rst).
 
 Figures are from the RTL of commit 8c1d5a7 (frozen) and the flow of the
 commit that records them, in runs port-8 (partition, flow of commit
-3279c9e) and top-5 (top); runs port-9 and top-6 (this commit's flow)
-ended before sign-off.
+3279c9e) and top-5 (top), the last with whole sign-off runs on record,
+and runs port-10 and top-7 (flow of commit de66e54), whose sign-off runs
+were cut off before their verdicts; the run column names which. The
+flow of this commit (commit aead508's shift sessions) has built no layout
+yet.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -61,23 +57,23 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Transmit underruns in the peak-load run | 0 | 0 (transmit fill 51.7%, receive fill 70.6%) | bench `+test=workload` |
 | Coverage, lines / branches | at least 90% | partition 98.7 / 97.7%, top 98.8 / 98.2% | `make bench` |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-7 |
-| Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 45,027 standard cells in the final netlist, 5,225 of them hold buffers (`COMPACT_BLOCKS` = 6); run port-7: 52,702 | run port-8, runs/gbx_port_run8.rst |
-| Top's own size | 18,000 planned, ceiling 36,000 | 22,398 after synthesis, 34,550 placed; 38,163 standard cells in the final netlist (381 functional and 2,300 shift hold buffers): over the ceiling (run top-4: 42,117) | run top-5, runs/gbx_top_run5.rst |
+| Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 45,559 standard cells in the final netlist (`COMPACT_BLOCKS` = 6); run port-8: 45,027, 5,225 of them hold buffers | run port-10, `make check-floorplan`; runs/gbx_port_run8.rst |
+| Top's own size | 18,000 planned, ceiling 36,000 | 22,398 after synthesis; 40,182 standard cells in the final netlist: over the ceiling (run top-5: 38,163 with 381 functional and 2,300 shift hold buffers; run top-6's tree step, which run top-7 kept: 40,166 with 3,309 functional and 1,465 shift hold buffers) | run top-7, `make check-floorplan`; runs/gbx_top_run6.rst |
 | Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 70% routed (macros included) | run port-7 |
-| Partition routing | no violation | 0 after 6 passes of the second route (21,084, 4,519, 4,143, 201, 10, 0); sign-off routing, DRC and LVS pass | run port-8 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS, IR drop, routing, equivalence, crossings, gate-level bench, clocks, constraints among them); open: slack, electrical. The first whole run on the same layout failed on one unlisted chain end, a stale IR row and the record | sign-off runs port-8, runs/gbx_port_run8.rst |
-| Partition setup and hold, every mode, SS, TT and FF | met | func and mbist: setup -56.8 ps at SS (37 endpoints, input port paths), hold met; shift and capture: hold -53.1 ps at SS (593 endpoints), -34.5 ps at FF | sign-off run port-8 |
+| Partition routing | no violation | 0 router markers after the third ECO round's route (attempt 2: 1,080, 54, 35, 6, 6, 0); sign-off routing, DRC and LVS pass | run port-10, runs/gbx_port_run10.rst |
+| Partition sign-off | SIGNOFF PASS | no verdict: the whole run was cut off with 22 checks passed (DRC, LVS, IR drop, electrical, routing, equivalence, crossings, gate-level bench, mutants among them) and slack open, before clocks, sdc, constrained, exceptions and the record; run port-8: SIGNOFF OPEN, 25 checks pass, open slack and electrical | sign-off runs port-10 (cut off) and port-8 |
+| Partition setup and hold, every mode, SS, TT and FF | met | func and mbist: setup -42.3 ps at SS (22 endpoints, input port paths), hold -1.9 / -5.6 / -6.5 ps at SS / TT / FF (7 endpoints at FF); shift and capture: hold -55.2 ps at SS (648 endpoints), -37.5 ps at FF; run port-8: -56.8 ps and -53.1 ps | sign-off run port-10 (cut off), runs/gbx_port_run10.rst |
 | Partition power at the peak-load workload | 70 to 90 mW planned | 115.7 mW, 97.9 mW of it in the bank macros (estimate: typical-only SRAM power) | sign-off run port-8 |
-| Partition static IR drop | at most 1.0% | 0.44% VDD, 0.58% VSS (estimate: typical-only SRAM power); run port-7: 0.72% and 1.07% | sign-off run port-8 |
-| Top clock tree | top registers with the copies' registers | at the tree step (placement estimate, SS): copies' clk_port pins 351 to 361 ps, the top's registers at 816 ps against the copies' registers at 814 ps; after routing a copy's pin came to 475 ps (sign-off), and flat timing reads the copies' port registers at 758 to 871 ps (means of each copy) and the top's registers at the pool ports from 578 to 1,029 ps | run top-5, runs/gbx_top_run5.rst |
-| Top setup and hold, every mode, SS, TT and FF | met | sign-off: func setup -378.0 ps at SS (2,375 endpoints, copies' spill outputs into the pool's spill registers), hold -122.0 ps at SS and -139.6 ps at FF; shift hold -259.9 ps at SS; capture hold -496.7 ps at SS on lane inputs into the copies; output setup -1.3 ps (one endpoint); run top-4: -805.2, -133.1 and -361.0 ps | sign-off run top-5 |
-| Top routability | no overflow, no router violation | global route 217 overflow after 10 extra iterations (run top-4: 311); detailed route 2 violations after 9 passes (17,211, 3,582, 2,948, 181, 98, 98, 2, 2, 2; run top-4: 101) | run top-5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (structure, equivalence, crossings, LVS, DRC, gate-level bench among them); open: routing, ir, slack, clocks, electrical, levels; failed: drc on a stale pending row only | sign-off run top-5, runs/gbx_top_run5.rst |
-| Top static IR drop, copies in place | at most 1.4% | 6.20% VDD, 7.59% VSS (estimates); maps runs/gbx_top_ir_vdd.png, runs/gbx_top_ir_vss.png | sign-off run top-5, `make ir-maps` |
+| Partition static IR drop | at most 1.0% | 0.44% VDD, 0.58% VSS (estimate: typical-only SRAM power); run port-10's cut-off run passed this check, and its figure went with it | sign-off run port-8 |
+| Top clock tree | top registers with the copies' registers | re-balanced on the global route's parasitics (SS): copies' clk_port pins 434.8 to 439.9 ps, tck pins 533.1 to 563.8 ps, the top's register root at 903.5 ps against the copies' 899.6 ps; run top-5 (balanced on the placement estimate): a copy's pin came 120 ps later once routed, and flat timing read the top's registers at the pool ports from 578 to 1,029 ps | run top-7, runs/gbx_top_run7.rst; flat timing on run top-5 |
+| Top setup and hold, every mode, SS, TT and FF | met | sign-off: func setup -284.0 ps at SS (3,172 endpoints, configuration into the copies), hold -11.6 / -33.1 / -43.9 ps at SS / TT / FF (spill buses into the pool); shift hold -311.7 ps at SS, -172.2 ps at FF (4,259 endpoints); run top-5: -378.0, -139.6 and -259.9 ps | sign-off run top-7 (cut off), runs/gbx_top_run7.rst |
+| Top routability | no overflow, no router violation | detailed route 0 violations after 8 passes (18,118, 3,629, 2,709, 182, 50, 46, 38, 0); sign-off routing passes; run top-5: global route 217 overflow, 2 violations after 9 passes | run top-7 |
+| Top sign-off | SIGNOFF PASS | no verdict: the whole run was cut off with 15 checks passed (structure, equivalence, crossings, LVS, routing, gate-level bench among them) and slack, electrical and IR drop open, before DRC, clocks, levels and the record; run top-5: SIGNOFF FAIL, 22 pass | sign-off runs top-7 (cut off) and top-5 |
+| Top static IR drop, copies in place | at most 1.4% | 2.58% VDD, 2.42% VSS (estimates), both at a clock buffer between pool macro 1 and the north edge; with each copy's load spread along its pin straps (`make ir-spread`): 3.84% and 2.91% there, the copies 0.83 to 1.06% and 0.76 to 0.94%; run top-5: 6.20% and 7.59%, maps runs/gbx_top_ir_vdd.png, runs/gbx_top_ir_vss.png | sign-off run top-7 (cut off), runs/gbx_top_run7.rst |
 | Whole block power at the peak-load workload | | 517.6 mW, the four copies at 115.7 mW each (estimate) | sign-off run top-5 |
 | Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
-| SLVT share | at most 35% of cells | 8.6% partition, 7.6% top (final netlists) | runs port-8 and top-5, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 9.8% partition, 7.0% top (final netlists) | runs port-10 and top-7, `make check-floorplan` |
 
 ## RTL freeze
 
@@ -95,44 +91,40 @@ both levels, the self-checking testbench with eleven runs passing at both
 levels (the refill run among them), coverage and the mutation bar at both
 levels, constraints for the modes `func`, `shift`, `mbist` and a capture
 scenario at both levels, the partition to GDS with whole sign-off runs
-(run port-8), the top to GDS with a whole sign-off run (run top-5), the
+(run port-8), the top to GDS with a whole sign-off run (run top-5), both
+levels routed with no router violation (runs port-10 and top-7), the
 netlist simulations on both final netlists (four-state reset, scan flush
 through all eight chains in WS_INTEST, WS_EXTEST and WS_BYPASS with one
 copy and all four, wrapper, MBIST of all 39 macros with a faulty-macro
 run: `make sim`), the floorplan, scan and SLVT checks on both final
 layouts (`make check-floorplan`, 23 of 23), the proof behind the scan
 links' false hold paths (`make scan-enable-proof`: 11,341 and 4,170 pins
-on runs port-8 and top-5; its bad input fails it at both levels), the
-partition's static IR drop (0.44% and 0.58%), its cell count (45,027
-against 48,000), and the top's structure, equivalence, crossings and LVS.
+on runs port-10 and top-7; its bad input fails it at both levels), the
+partition's static IR drop (0.44% and 0.58%, run port-8) and electrical
+checks (run port-10), its cell count (45,559 against 48,000), and the
+top's structure, equivalence, crossings, LVS and routing.
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition (run port-8, runs/gbx_port_run8.rst): functional setup -56.8
-  ps at SS on 37 input port paths, shift and capture hold -53.1 ps at SS
-  on 593 endpoints (the scan inputs among them), 5 pins over the slew
-  limit and one over the capacitance limit. Run port-8's ECO routed every
-  net again, the clock nets too, which moved the port budgets' reference
-  register by tens of picoseconds. The new ECO (run port-9) keeps the
-  clock's wires (shift hold at SS then reads +26.3 ps
-  on its timer), but its one-corner sessions trade FF hold against SS
-  setup on input port paths, and its second round's route stuck at 17
-  router markers.
-- Top (run top-5, runs/gbx_top_run5.rst; run top-6 on the new grid is
-  not routed yet, runs/gbx_top_run6.rst): functional setup -378.0 ps and
-  hold -122.0 ps at SS on the copies' spill buses into the pool, shift
-  hold -259.9 ps, 1,188 pins over the slew limit (test_mode reaches the
-  port clock multiplexer unbuffered), static IR drop VDD 6.20% and VSS
-  7.59% against 1.4% (estimates), 2 router markers, 38,163 cells against
-  the ceiling of 36,000, and the level check, which needs the partition's
-  run to pass. A PSM estimate outside the flow reads the new grid at
-  2.18% and 2.09%, still over the limit; the solver ties each copy's load
-  to three points of each pin strap, and with the load spread along the
-  straps the same estimate reads 1.20% and 1.19%. Run top-6's tree step
-  ended at 40,166 cells, with 3,309 functional hold buffers. The copies' clock pins, balanced on the placement estimate,
-  come about 120 ps later once routed, and flat timing (`make
-  flat-timing`) reads the top's registers at the pool ports from 578 to
-  1,029 ps against the copies' 758 to 871 ps.
+- Partition (run port-10, runs/gbx_port_run10.rst): functional setup
+  -42.3 ps at SS on 22 input port paths (the ECO's wire-load estimate of
+  the nets it routes again read +1.2 ps, and their wires cost 43 ps),
+  hold -6.5 ps at FF on 7 of them, shift and capture hold -55.2 ps at SS
+  on 648 endpoints; no verdict, since the whole run was cut off. The
+  flow's shift sessions, in the tree step and in the ECO, had read shift
+  hold met (+30.1 ps at SS) because they left the registers behind clock
+  gates untimed; commit aead508 times them, and no layout has been built
+  with it yet.
+- Top (run top-7, runs/gbx_top_run7.rst): functional setup -284.0 ps at
+  SS on 3,172 endpoints (the top gets no setup repair after its tree),
+  hold -43.9 ps at FF on the spill buses into the pool, shift hold
+  -311.7 ps at SS behind the clock gates (same cause as the partition's),
+  1,275 pins over the slew limit and 10 over the capacitance limit (no
+  slew repair after the tree), static IR drop 2.58% and 2.42% against
+  1.4% (estimates) at the row between pool macro 1 and the north edge,
+  40,182 cells against the ceiling of 36,000, the clocks check (run
+  top-5's port skew of clk_fab, 127.9 ps against 100), and the level
+  check, which needs the partition's run to pass.
 - The refill margin at 1x400G under a fabric backlog: the bench's refill
   run passes with no underrun, but a probe inside the design read a bank
   margin down to 1 cycle, below the 5.3 cycles derived in the
@@ -151,7 +143,7 @@ folder.
 | `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition's flow through global placement and its abstract, the top through its floorplan, early constraint checks at both levels and the floorplan check; prints `ci: N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
-| `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in two rounds on its extracted parasitics, one mode and corner a session, and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
+| `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in three rounds on its extracted parasitics, one mode and corner a session, and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
 | `make top-synth top-floorplan top-place top-cts top-route top-finish` | the top's flow |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make early` | `signoff run --early` on both placed levels |
@@ -159,7 +151,8 @@ folder.
 | `make flat-timing` | flat timing of both levels in sta, every mode at SS and FF, from the sign-off runs' netlists and parasitics, with the clock arrival at the port registers of each copy and of the top |
 | `make ir-maps` | pictures of the static IR drop of each level and supply from the sign-off runs' node voltages, in `build/ir` |
 | `make scan-enable-proof`, `make scan-enable-proof-fault` | every scan flop's SE and every copy's `test_scan_en` from the level's `test_scan_en` through buffers only, on the final databases; the fault target must see it fail on a rewired flop |
-| `make signoff` | both levels to GDS, the whole sign-off run of both levels, then flat timing, the scan enable proof and its fault, the netlist simulations and the floorplan check |
+| `make ir-spread`, `make ir-spread-fault` | the top's static IR drop with each copy's load spread along its M6 pin straps, on the finished top; the fault target, with the solver's three-point model of each copy, must exceed the limit and exit 1 |
+| `make signoff` | both levels to GDS, the whole sign-off run of both levels, then flat timing, the scan enable proof and its fault, the IR maps, the spread-load IR check and its fault, the netlist simulations and the floorplan check |
 
 ## Layout
 
