@@ -23,8 +23,9 @@ proc detach_macro_clocks { {masters *} } {
 # The hooks time the tree on placement parasitics in the tree step. After
 # global routing they run again on the router's parasitics, where the clock
 # nets' detours show (run top-5: nets to the copies routed at 1.4 to 2 times
-# their Steiner length).
-set clock_parasitics -placement
+# their Steiner length). The flow sources its hooks inside a procedure, so
+# the setting is global by name.
+set ::clock_parasitics -placement
 
 # The router takes the hooks' edits in an incremental pass, which must be
 # closed before the parasitics are estimated and opened again after. New
