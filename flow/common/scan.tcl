@@ -189,6 +189,55 @@ proc scan_order { insts } {
   return $order
 }
 
+# the clock gate nearest a clock pin, through repeaters, or else the root
+# that scan_clock_root finds
+proc scan_clock_domain { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    lassign [scan_driver $net] kind driver
+    if { $kind != "pin" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    if { ![scan_is_repeater $inst] } {
+      break
+    }
+    set net [[scan_single_input $inst] getNet]
+  }
+  return [scan_clock_root $iterm]
+}
+
+# A chain's cells run domain by domain: the cells behind one clock gate (or
+# on one ungated root) together, each domain in a serpentine of its own, the
+# domains from north to south by their mean. The tree balances each gate's
+# registers among themselves, but not against the registers of the next
+# gate: in run port-11's tree step, with the chains in one serpentine over
+# every domain, 3,204 of the 3,686 scan links that missed hold at FF in the
+# shift mode ran between registers of two different gates, and 2 between
+# registers of one gate.
+proc scan_order_by_domain { insts } {
+  set domains [dict create]
+  foreach inst $insts {
+    dict lappend domains [scan_clock_domain [$inst findITerm CLK]] $inst
+  }
+  set keyed {}
+  dict for {domain cells} $domains {
+    set sum 0.0
+    foreach cell $cells {
+      set sum [expr { $sum + [lindex [scan_centre $cell] 1] }]
+    }
+    lappend keyed [list $domain [expr { $sum / [llength $cells] }]]
+  }
+  set order {}
+  foreach item [lsort -real -decreasing -index 1 $keyed] {
+    lappend order {*}[scan_order [dict get $domains [lindex $item 0]]]
+  }
+  return $order
+}
+
 proc scan_split { insts sizes } {
   set sorted [lmap item [lsort -real -index 1 [lmap inst $insts { list $inst {*}[scan_centre $inst] }]] {
     lindex $item 0
@@ -196,7 +245,7 @@ proc scan_split { insts sizes } {
   set groups {}
   set first 0
   foreach size $sizes {
-    lappend groups [scan_order [lrange $sorted $first [expr { $first + $size - 1 }]]]
+    lappend groups [scan_order_by_domain [lrange $sorted $first [expr { $first + $size - 1 }]]]
     incr first $size
   }
   return $groups
