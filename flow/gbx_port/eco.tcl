@@ -282,7 +282,12 @@ switch $step {
     append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
     append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     pin_access {*}$access_args
-    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    # The touched nets are routed globally around the kept wires, and a few
+    # gcells may stay over capacity for the detailed router to settle: run
+    # port-11's first round left 5 (3 on M3, 2 on M5) of 3,996 nets after 30
+    # iterations, and without -allow_congestion the step stopped (GRT-0116).
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS) \
+      -allow_congestion
 
     set guided 0
     foreach net [$block getNets] {
