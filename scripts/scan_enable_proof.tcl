@@ -1,6 +1,7 @@
 # Holds every scan flop's SE pin, and at the top every copy's test_scan_en
 # pin, to the level's test_scan_en port through buffers and an even number of
-# inverters. The scan links' false hold paths in func and mbist rest on it.
+# inverters. The scan links' false hold paths in func and mbist, and the
+# scan registers' unheld data inputs in shift, rest on it.
 #   ODB=build/gbx_port/results/6_final.odb LEVEL=gbx_port \
 #     openroad -exit -no_splash -threads 1 scripts/scan_enable_proof.tcl
 # EDIT names a script run first on the database in memory (bad inputs).
