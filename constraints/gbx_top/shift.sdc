@@ -40,13 +40,14 @@ set_load 10 [get_ports -filter "direction == output" fab*]
 # The scan registers' data inputs are not sampled here: test_scan_en holds
 # every SE pin at 1 (each is driven from test_scan_en through buffers only,
 # make scan-enable-proof), so each scan register takes its SI. The kit's scan
-# flop still carries a hold check on D with no condition, and those checks
-# are not held. In run port-11's tree step the shift session put two HB4
-# cells (256 ps at SS) on fab_tx_data[452] to u_tx.u_input.beat_data[452]/D,
-# a functional input path, which then missed setup at SS by 113 ps.
+# flop still carries setup and hold checks on D with no condition, and those
+# checks are not timed here. In run port-11's tree step the shift session put
+# two HB4 cells (256 ps at SS) on fab_tx_data[452] to
+# u_tx.u_input.beat_data[452]/D, a functional input path, which then missed
+# setup at SS by 113 ps.
 set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == D"]
 if { [llength $scan_data] > 0 } {
-  set_false_path -hold -to $scan_data
+  set_false_path -to $scan_data
 }
 
 source /opt/signoff/sdc.tcl
