@@ -73,10 +73,15 @@ export MAX_ROUTING_LAYER = M7
 # shows at sign-off. Global routing may end with overflow (run top-3: about
 # 10,000 gcells over copies 1 and 2 with no vertical capacity, crossed by
 # hold-buffer and pool clock-branch nets, barely falling over 10 extra
-# iterations; run top-4, with a third of the hold buffers: 311), global
-# routing (grt.tcl) does no repair, and detailed routing stops after nine
-# passes (two in run top-3).
+# iterations; run top-4, with a third of the hold buffers: 311), and
+# detailed routing stops after nine passes (two in run top-3).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the trial repair on the global route's parasitics (grt_repair.tcl, with
+# make top-grt TOP_GRT_REPAIR=1), margins in ps
+export TOP_GRT_SLEW_MARGIN ?= 10
+export TOP_GRT_SETUP_MARGIN ?= 10
+export TOP_GRT_SETUP_MOVES ?= 300
+export TOP_GRT_HOLD_MARGIN ?= 10
 export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
 
 # clock tree: the SDC is read again after the tree, under a name of its own

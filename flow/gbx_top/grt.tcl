@@ -3,13 +3,15 @@
 # the overflow that the first pass leaves to detailed routing (GRT-0116 in
 # run top-3), so the top routes globally here: the tree's non-default rules
 # off (flow/common/grt_pre.tcl), pin access, one global route with the level's
-# arguments, and the guides and database that detailed routing reads.
+# arguments, the clock balance on its parasitics, and the guides that
+# detailed routing reads; with TOP_GRT_REPAIR on, grt_repair.tcl then routes
+# again and repairs.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_COMMON)/grt_pre.tcl
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # The copies' clock pins and the top's register root are balanced again on
 # the global route's parasitics. In run top-5 the tree step left the copies'
@@ -18,7 +20,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 # came within 10 ps of the extracted arrivals.
 set_propagated_clock [all_clocks]
 source $::env(FLOW_COMMON)/clock_tree.tcl
-set clock_parasitics -global_routing
+set ::clock_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -38,6 +40,8 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# the repair, where it is on, follows in a session of its own
+# (grt_repair.tcl), which routes again and writes the guides anew
 write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_balance.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_balance.sdc

@@ -7,7 +7,7 @@ TOP_FLOW = $(call orfs_make,$(TOP_ROOT)/flow/gbx_top/config.mk,$(TOP_BUILD))
 
 # Each target restarts from the database of the stage before and builds that
 # stage only if its database is missing.
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-finish
 
 top-synth:
 	mkdir -p $(TOP_BUILD)
@@ -50,10 +50,27 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb:
 	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-cts
 
-# global route by the level's own script (grt.tcl), then the flow's
-# detailed route and filler
-top-route: | $(TOP_RESULTS)/4_cts.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+# global route by the level's own script: the copies' clock pins balanced
+# again on its parasitics (grt.tcl); with TOP_GRT_REPAIR=1, a second global
+# route and a repair on its parasitics in a session of their own
+# (grt_repair.tcl), a trial that did not converge in run top-8
+TOP_GRT_REPAIR ?= 0
+
+top-grt: | $(TOP_RESULTS)/4_cts.odb
+	[ -f $(TOP_RESULTS)/5_1_grt_balance.odb ] || \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	if [ "$(TOP_GRT_REPAIR)" = 1 ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair; \
+	else \
+	  cp $(TOP_RESULTS)/5_1_grt_balance.odb $(TOP_RESULTS)/5_1_grt.odb; \
+	  cp $(TOP_RESULTS)/5_1_grt_balance.sdc $(TOP_RESULTS)/5_1_grt.sdc; \
+	fi
+
+$(TOP_RESULTS)/5_1_grt.odb:
+	$(MAKE) -f $(TOP_ROOT)/flow/gbx_top/top.mk top-grt
+
+# the flow's detailed route and filler
+top-route: | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/5_route.odb:
