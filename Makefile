@@ -1,8 +1,8 @@
 # quoich-gbx build: partition flow, top flow, bench, models and sign-off
 
 SHELL := /bin/bash
-.PHONY: all handoff model bench mutants early check-floorplan scan-enable-proof scan-enable-proof-fault flat-timing \
-  ir-maps ci signoff clean
+.PHONY: all handoff model bench mutants early check-floorplan scan-enable-proof scan-enable-proof-fault \
+  port-input-proof port-input-proof-fault flat-timing ir-maps ci signoff clean
 
 all: handoff
 
@@ -71,6 +71,20 @@ scan-enable-proof-fault:
 	  [ $$status -ne 0 ] && echo "$$output" | grep -q ' 1 failed.*reaches port test_mode' || exit 1; \
 	done
 
+# every functional input of the partition reaches only scan data inputs and
+# clock gate enables, on which the top's shift constraints cut the copies'
+# functional inputs; the fault run must fail on a scan input fed from one
+PORT_INPUT_PROOF = openroad -exit -no_splash -threads 1 scripts/port_input_proof.tcl
+
+port-input-proof:
+	ODB=$(PROOF_PORT_ODB) $(PORT_INPUT_PROOF)
+
+port-input-proof-fault:
+	output=$$(ODB=$(PROOF_PORT_ODB) EDIT=tests/cases/port_input_to_scan_in.tcl $(PORT_INPUT_PROOF) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep '^port_input'; \
+	[ $$status -ne 0 ] && echo "$$output" | grep -q ' 1 failed: {fab_tx_data\[0\] -> '
+
 # flat timing of both levels from the sign-off runs' netlists and parasitics,
 # every mode at both corners; each session fails on a negative slack
 FLAT_TOP ?= build/signoff/gbx_top
@@ -121,6 +135,8 @@ signoff:
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) scan-enable-proof || failed=1; \
 	$(MAKE) scan-enable-proof-fault || failed=1; \
+	$(MAKE) port-input-proof || failed=1; \
+	$(MAKE) port-input-proof-fault || failed=1; \
 	$(MAKE) ir-maps || failed=1; \
 	$(MAKE) ir-spread || failed=1; \
 	$(MAKE) ir-spread-fault || failed=1; \

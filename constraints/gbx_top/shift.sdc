@@ -50,6 +50,23 @@ if { [llength $scan_data] > 0 } {
   set_false_path -to $scan_data
 }
 
+# The copies' views carry, on their functional inputs, the checks of the
+# registers behind them against tck, which the capture mode needs. In shift
+# those are scan data inputs and clock gate enables only (make
+# port-input-proof), which the partition's own shift constraints cut, so they
+# are cut here too. In run top-8's tree step the shift session otherwise held
+# 3,499 of the 4,087 endpoints under its margin at the copies' functional
+# inputs (lane_rx_data and fab_tx_data most) and added 5,313 hold buffers.
+set copy_data {}
+foreach pin [get_pins -of_objects [get_cells u_port*] -filter "direction == input"] {
+  if { ![regexp {/(test_|tck|clk_|rst_)} [get_full_name $pin]] } {
+    lappend copy_data $pin
+  }
+}
+if { [llength $copy_data] > 0 } {
+  set_false_path -to $copy_data
+}
+
 source /opt/signoff/sdc.tcl
 
 # every port against tck, the tester's clock
