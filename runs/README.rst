@@ -214,3 +214,25 @@ before global and detailed routing.
      - 0 after eight passes; sign-off routing and LVS pass
      -
      - gbx_top_run7.rst
+   * - port-11
+     - ``gbx_port``
+     - first route clean; ECO round 1 (not finished)
+     - -114.3 (ECO round 1 before repair, func SS); +10.7 on its estimate
+     - -5,173
+     - shift met at SS (+12.4) before round 1; FF -9.9 func, -9.1 shift
+     - 0
+     - 0 after 6 passes (first route)
+     -
+     - gbx_port_run11.rst
+   * - top-8
+     - ``gbx_top``
+     - global route trial on the partition's tree-step views (no
+       detailed route)
+     - -257.4 (after the clock balance, global-route estimate)
+     - -142,900
+     - -79.4 (func, global-route estimate); 630 shift hold buffers at
+       the tree step
+     - 335 after 10 extra iterations
+     -
+     -
+     - gbx_top_run8.rst

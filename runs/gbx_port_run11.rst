@@ -1,0 +1,178 @@
+================================================================
+gbx_port, run port-11: the shift sessions time the gated registers
+================================================================
+
+Run port-11 rebuilt the partition from a clean build folder on a new
+machine, from the RTL of commit 8c1d5a7 (frozen), on 8 threads. It is the
+first build with the shift constraints of commit aead508, which hold the
+scan enable at the scan flops' SE pins instead of the port, so that the
+registers behind the clock gates are timed in the flow's shift sessions.
+
+A hook that lost its setting
+============================
+
+The first attempt stopped at the tree step's first hook::
+
+    Error: cts.tcl, 90 can't read "::clock_parasitics": no such variable
+
+Commit 11f7558 had put the setting in ``flow/common/clock_tree.tcl`` as a
+plain ``set``, and the flow sources its hooks inside a procedure, so the
+variable was local to it. The top's global route, where the setting was
+tested, sources the file at the top level. The setting is global by name
+since commit 110f2da. Runs port-10 and top-7 had started from older trees
+and never ran that code in their tree steps.
+
+Scan chains by clock domain
+===========================
+
+With the gated registers timed, the tree step's shift session (both
+corners loaded, a 10 ps margin) found 8,561 endpoints under its margin,
+worst -259.6 ps, and added 8,385 hold buffers: 53,248 cells, over the
+ceiling of 48,000. Sessions with one corner loaded each, on the same
+database, read 3,686 hold misses at FF (worst -159.2 ps) and 541 at SS
+(worst -259.6 ps). Of the 3,686 at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Launch and capture clocks
+     - Misses at FF
+   * - scan input of an SDFHx1
+     - behind two different clock gates
+     - 3,204
+   * - scan input
+     - between a gate and the ungated root
+     - 163
+   * - scan input
+     - behind one gate
+     - 2
+   * - data input of an SDFHx1
+     - the wrapper's registers on the raw tck tree into the core's registers
+     - 208
+   * - any
+     - from an input port
+     - 100
+   * - output ports (test_scan_out, test_wso)
+     - from the wrapper's registers on the raw tck tree
+     - 9
+
+The chains ran in one serpentine over every register of an eighth of the
+die, so neighbours behind different gates (the pool's three entry FIFOs,
+the egress streams) followed each other all along. The tree balances a
+gate's registers among themselves, not against the next gate's. Since
+commit 80aa6f9 each chain runs domain by domain, the registers of one
+gate (or of one ungated root) in a serpentine of their own. From the same
+floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Chains in one serpentine
+     - Chains by domain
+   * - func session: hold buffers in the netlist after it
+     - 5,166
+     - 5,252
+   * - shift session: endpoints under the margin, buffers added
+     - 8,561, 8,385
+     - 1,664, 1,506
+   * - standard cells after the tree
+     - 53,248
+     - 46,505
+   * - global route: wirelength, overflow
+     - 529,504 um, 0
+     - 494,604 um, 0
+
+The placed design still passes the floorplan check (chain lengths 1,417
+and 1,418, wrapper segments first).
+
+Scan data inputs in shift
+=========================
+
+A first route and ECO round of that tree (attempt 2 of the run) showed the
+next cost. The ECO's func SS session read setup at -141.9 ps (TNS -49.7
+ns) on the routed partition, on the fabric input paths, and the partition's
+timing view from the tree step (written for run top-8's trial, runs/
+gbx_top_run8.rst) asked the copies' fab_tx_data[452] to arrive 43 ps after
+their clk_port pin at SS. A session of the tree step's database with the
+functional constraints at SS showed why::
+
+    650.0 1076.7 v input external delay
+      5.3 1082.0 v fab_tx_data[452] (in)
+    118.4 1200.4 v hold14659/Y (HB4xp67_ASAP7_75t_R)
+    138.4 1338.8 v hold10542/Y (HB4xp67_ASAP7_75t_R)
+     38.0 1376.8 v input1064/Y (BUFx2_ASAP7_75t_L)
+          1377.1   data arrival time
+         -113.3   slack (VIOLATED)
+
+The two HB4 cells came from the shift session: the kit's scan flop carries
+setup and hold checks on D with no condition, so with the gated registers
+timed the session held every functional input path into their data pins
+against tck, though in shift each scan register takes its SI. Since commit
+5c52b4f (and b36cde4) the shift constraints cut the scan registers' data
+inputs, a false path that rests on the scan enable proof (every SE pin from
+test_scan_en through buffers only). The tree step's shift session then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift session of the tree step
+     - Data inputs held
+     - Data inputs cut
+   * - worst hold before repair
+     - -259.9 ps
+     - -145.1 ps
+   * - endpoints under the 10 ps margin
+     - 1,664
+     - 629
+   * - hold buffers added
+     - 1,506
+     - 660
+
+The top's copies carry the same checks in their views, which the top's
+shift session held against tck at their functional inputs; since commit
+4b9ab9b the top's shift constraints cut them too, on ``make
+port-input-proof``: on this run's tree step the partition's 1,646
+functional inputs reach only scan data inputs (1,829) and clock gate
+enables (8).
+
+First route and ECO
+===================
+
+From the tree step with the data inputs cut (45,659 cells, 5,912 of them
+hold buffers): global route with no overflow (482,019 um), detailed route
+clean after 6 passes (22,042, 5,128, 4,525, 209, 8, 0) in 34 minutes at
+18.6 GB. The ECO's first round then read, on the routed parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - Repair
+     - After, on the estimate
+   * - func, SS
+     - setup -114.3 ps (TNS -5.17 ns), hold +15.6 ps
+     - 211 cells resized (185 to a faster threshold voltage)
+     - setup +10.7 ps
+   * - shift, SS
+     - hold +12.4 ps
+     - none
+     - hold +12.4 ps
+   * - func, FF
+     - hold -9.9 ps
+     - 142 hold buffers
+     - hold +10.1 ps
+   * - shift, FF
+     - hold -9.1 ps
+     - 181 hold buffers
+     - hold +10.0 ps
+
+On the tree step of the second attempt, whose shift session had held the
+data inputs, the same first session had read -141.9 ps (TNS -49.7 ns) and
+resized 906 cells. The first round's route stopped once on GRT-0116 (5
+gcells over capacity among 3,996 nets), and the ECO's global route allows
+congestion since commit d75613d.
+
+ECO_PARAGRAPH

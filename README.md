@@ -33,8 +33,20 @@ sign-off runs on record are runs port-8 (SIGNOFF OPEN: slack, electrical;
 runs/gbx_port_run8.rst) and top-5 (SIGNOFF FAIL; runs/gbx_top_run5.rst).
 The flow's shift sessions held the scan enable at the port, which leaves
 every register behind a clock gate untimed in OpenSTA; commit aead508
-holds it at the scan flops' SE pins instead, and no layout has been built
-with that change yet.
+holds it at the scan flops' SE pins instead. Run port-11, the partition
+rebuilt from a clean build folder on that flow (runs/gbx_port_run11.rst),
+found what that costs and mended it: the scan chains now run clock domain
+by clock domain (3,204 of 3,686 shift hold misses at FF had been links
+between registers of two different gates), and the scan registers' data
+inputs are cut in shift, where each register takes its SI (the shift
+session had put 256 ps of hold cells on a functional input path). Its tree
+step went from 53,248 cells to 45,659, and its first ECO round read shift
+hold met at SS. Run port-11 routed clean and reached its ECO's first round, with no
+finished layout or sign-off run yet. Run top-8, a trial of the top to its global
+route on the partition's tree-step views (runs/gbx_top_run8.rst), showed
+the same cut needed at the copies' functional inputs in the top's shift
+constraints (5,313 shift hold buffers, then 630) and a repair after global
+routing that did not converge, which stays off.
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
@@ -45,8 +57,8 @@ commit that records them, in runs port-8 (partition, flow of commit
 3279c9e) and top-5 (top), the last with whole sign-off runs on record,
 and runs port-10 and top-7 (flow of commit de66e54), whose sign-off runs
 were cut off before their verdicts; the run column names which. The
-flow of this commit (commit aead508's shift sessions) has built no layout
-yet.
+flow of this commit has built no finished layout yet: run port-11 stopped
+in its ECO and run top-8 at its global route, by design.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -151,9 +163,10 @@ folder.
 | `make sim`, `make sim-faults` | the netlist testbench on the final databases: four-state reset (Icarus), scan flush through every chain in WS_INTEST, WS_EXTEST and WS_BYPASS with one copy and all four, wrapper, MBIST of all 39 macros; the fault runs must each fail (a broken chain link, a lost reset, a crossed instruction bit, a stuck macro bit); about 50 and 35 minutes |
 | `make flat-timing` | flat timing of both levels in sta, every mode at SS and FF, from the sign-off runs' netlists and parasitics, with the clock arrival at the port registers of each copy and of the top |
 | `make ir-maps` | pictures of the static IR drop of each level and supply from the sign-off runs' node voltages, in `build/ir` |
+| `make port-input-proof`, `make port-input-proof-fault` | every functional input of the partition reaches only scan data inputs and clock gate enables, on the final partition database (the top's shift constraints cut the copies' functional inputs on it); the fault target must see it fail on a scan input fed from a functional input |
 | `make scan-enable-proof`, `make scan-enable-proof-fault` | every scan flop's SE and every copy's `test_scan_en` from the level's `test_scan_en` through buffers only, on the final databases; the fault target must see it fail on a rewired flop |
 | `make ir-spread`, `make ir-spread-fault` | the top's static IR drop with each copy's load spread along its M6 pin straps, on the finished top; the fault target, with the solver's three-point model of each copy, must exceed the limit and exit 1 |
-| `make signoff` | both levels to GDS, the whole sign-off run of both levels, then flat timing, the scan enable proof and its fault, the IR maps, the spread-load IR check and its fault, the netlist simulations and the floorplan check |
+| `make signoff` | both levels to GDS, the whole sign-off run of both levels, then flat timing, the scan enable proof, the partition's input proof and their faults, the IR maps, the spread-load IR check and its fault, the netlist simulations and the floorplan check |
 
 ## Layout
 
