@@ -175,4 +175,17 @@ resized 906 cells. The first round's route stopped once on GRT-0116 (5
 gcells over capacity among 3,996 nets), and the ECO's global route allows
 congestion since commit d75613d.
 
-ECO_PARAGRAPH
+The first round's route of 2,494 nets (44,521 kept) stuck at 10 markers
+from its seventh pass (10,435, 404, 176, 25, 12, 12, 10, ...) to its
+twentieth; its 9 marker nets went into the second attempt, of 2,503 nets.
+The run was stopped there, with its second attempt under way, at the end
+of its machine time; ``make port-finish`` goes on from the first route.
+
+Not run
+=======
+
+The run has no finished layout, so neither its views nor a sign-off run,
+flat timing, IR maps, netlist simulations or the floorplan check on a
+final layout exist for it. The floorplan check passed on its placed
+database (chains by domain), and ``make port-input-proof`` on its tree
+step.
