@@ -216,10 +216,10 @@ before global and detailed routing.
      - gbx_top_run7.rst
    * - port-11
      - ``gbx_port``
-     - first route clean; ECO round 1 (not finished)
-     - -114.3 (ECO round 1 before repair, func SS); +10.7 on its estimate
-     - -5,173
-     - shift met at SS (+12.4) before round 1; FF -9.9 func, -9.1 shift
+     - first route clean; ECO round 1 routed clean, round 2 not finished
+     - -96.5 (ECO round 2 before repair, func SS); round 1: -114.3
+     - -995
+     - before round 2: func -2.1 at FF; shift met (+26.0 at SS, +9.1 at FF)
      - 0
      - 0 after 6 passes (first route)
      -

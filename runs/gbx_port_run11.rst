@@ -178,8 +178,42 @@ congestion since commit d75613d.
 The first round's route of 2,494 nets (44,521 kept) stuck at 10 markers
 from its seventh pass (10,435, 404, 176, 25, 12, 12, 10, ...) to its
 twentieth; its 9 marker nets went into the second attempt, of 2,503 nets.
-The run was stopped there, with its second attempt under way, at the end
-of its machine time; ``make port-finish`` goes on from the first route.
+The second attempt routed clean in 7 passes (10,463, 385, 184, 8, 1, 1,
+0). Round 2 then read, on round 1's routed parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - Repair
+     - After, on the estimate
+   * - func, SS
+     - setup -96.5 ps (TNS -0.99 ns), hold +28.5 ps
+     - 28 cells resized (26 to a faster threshold voltage)
+     - setup +10.0 ps
+   * - shift, SS
+     - hold +26.0 ps
+     - none
+     - hold +26.0 ps
+   * - func, FF
+     - hold -2.1 ps
+     - 45 hold buffers
+     - hold +10.0 ps
+   * - shift, FF
+     - hold +9.1 ps
+     - 11 hold buffers
+     - hold +10.0 ps
+
+Round 1's estimate of +10.7 ps became -96.5 ps once its nets were routed:
+a session estimates the nets it touches with no wire parasitics, so each
+round's worst slack rests on wires it cannot see, while TNS falls from
+round to round (-5.17 ns, then -0.99 ns). Round 2's route of 178 nets
+(46,896 kept) stuck at 3 markers from its seventh pass (598, 33, 14, 7,
+6, 6, 3, ...) to its twentieth, and its second attempt was under way when
+the run was stopped at the end of its machine time; ``make port-finish``
+goes on from round 1 (the ECO's rounds start again from the first
+route).
 
 Not run
 =======

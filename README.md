@@ -41,7 +41,8 @@ between registers of two different gates), and the scan registers' data
 inputs are cut in shift, where each register takes its SI (the shift
 session had put 256 ps of hold cells on a functional input path). Its tree
 step went from 53,248 cells to 45,659, and its first ECO round read shift
-hold met at SS. Run port-11 routed clean and reached its ECO's first round, with no
+hold met at SS. Run port-11 routed clean and reached its ECO's second round (func setup
+at SS -96.5 ps, TNS -0.99 ns, before that round's repair), with no
 finished layout or sign-off run yet. Run top-8, a trial of the top to its global
 route on the partition's tree-step views (runs/gbx_top_run8.rst), showed
 the same cut needed at the copies' functional inputs in the top's shift
@@ -58,7 +59,7 @@ commit that records them, in runs port-8 (partition, flow of commit
 and runs port-10 and top-7 (flow of commit de66e54), whose sign-off runs
 were cut off before their verdicts; the run column names which. The
 flow of this commit has built no finished layout yet: run port-11 stopped
-in its ECO and run top-8 at its global route, by design.
+in its ECO's second round and run top-8 at its global route, by design.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
