@@ -1,7 +1,7 @@
 # quoich-gbx build: partition flow, top flow, bench, models and sign-off
 
 SHELL := /bin/bash
-.PHONY: all handoff model bench mutants early check-floorplan scan-enable-proof scan-enable-proof-fault \
+.PHONY: all handoff model bench mutants early check-floorplan check-floorplan-fault scan-enable-proof scan-enable-proof-fault \
   port-input-proof port-input-proof-fault flat-timing ir-maps ci signoff clean
 
 all: handoff
@@ -49,6 +49,20 @@ early:
 
 check-floorplan:
 	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# each bad input must fail the floorplan check on its own item
+FAULT_TOP_ODB ?= build/gbx_top/results/3_place.odb
+
+check-floorplan-fault:
+	mkdir -p build/tests
+	TOP_ODB=$(FAULT_TOP_ODB) openroad -exit -no_splash tests/cases/floorplan_rotated_pool.tcl \
+	  > build/tests/floorplan_rotated_pool.log 2>&1
+	! TOP_ODB=build/tests/floorplan_rotated_pool.odb openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > build/tests/floorplan_rotated_pool_check.log 2>&1
+	grep "^FAIL top macro orientation" build/tests/floorplan_rotated_pool_check.log
+	! PORT_CONFIG=tests/cases/floorplan_partition_m7.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > build/tests/floorplan_partition_m7_check.log 2>&1
+	grep "^FAIL partition routing layers" build/tests/floorplan_partition_m7_check.log
 
 # SE of every scan flop, and test_scan_en of every copy, from the level's
 # test_scan_en through buffers and an even number of inverters; the fault
@@ -142,6 +156,7 @@ signoff:
 	$(MAKE) ir-spread-fault || failed=1; \
 	$(MAKE) sim || failed=1; \
 	TOP_ODB=build/gbx_top/results/6_final.odb PORT_ODB=build/gbx_port/results/6_final.odb $(MAKE) check-floorplan || failed=1; \
+	$(MAKE) check-floorplan-fault || failed=1; \
 	exit $$failed
 
 clean:

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # continuous integration: bench, coverage and mutants at both levels, the partition's
 # flow through placement without its repair, the top through its floorplan, early constraint
-# checks at both levels and the floorplan check
+# checks at both levels and the floorplan check with its bad inputs
 
 set -u
 cd "$(dirname "$0")/.."
@@ -64,6 +64,7 @@ step flow-gbx_top flow_step build/ci/flow-gbx_top.log make top-synth top-floorpl
 step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb
 step early-gbx_top signoff_step build/ci/early-gbx_top signoff/gbx_top.toml --early build/gbx_top/results/2_floorplan.odb
 step floorplan-check env TOP_ODB=build/gbx_top/results/2_floorplan.odb TOP_UNSTITCHED=1 make check-floorplan
+step floorplan-check-fault env FAULT_TOP_ODB=build/gbx_top/results/2_floorplan.odb TOP_UNSTITCHED=1 make check-floorplan-fault
 
 wait $mutants_pid
 mutants_result() {

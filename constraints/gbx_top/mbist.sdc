@@ -53,6 +53,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" fab*]
 
+# transition limit
+# The copies' views carry no transition limit on their pins, and the partition
+# was closed with a buffer driving each input, so the library's 320 ps holds at
+# every pin here, the copies' inputs included.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # lane interface

@@ -67,6 +67,12 @@ if { [llength $copy_data] > 0 } {
   set_false_path -to $copy_data
 }
 
+# transition limit
+# The copies' views carry no transition limit on their pins, and the partition
+# was closed with a buffer driving each input, so the library's 320 ps holds at
+# every pin here, the copies' inputs included.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # every port against tck, the tester's clock

@@ -61,6 +61,15 @@ repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# Slew and load once more on the final wires: the setup repair's new buffers
+# and the rerouted nets left 60 pins over the limit in run top-11, up to
+# 783 ps at the east spill registers' data inputs.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_legal_placement
 global_connect
 check_supplies
