@@ -121,6 +121,7 @@ reason = "counter copy acknowledge, back into clk_port"
 [[crossing]]
 scheme = "qualified"
 from = ["u_sts.snapshot", "u_sts.snapshot_group"]
+to = ["u_sts.g_copy[*].copy", "u_sts.g_copy[*].u_copy_gate.u_icg.ENA"]
 modes = ["func", "mbist", "capture"]
 reason = "the snapshot holds still while the request is up; clk_fab loads it through clock gates enabled by the request synchronizer"
 
