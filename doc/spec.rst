@@ -686,7 +686,9 @@ partition's own budgets follow from them:
 "Left in the partition" is 941 ps less 28 ps of setup uncertainty and the
 external delay. It covers the wire from the pin to the port register and
 that register's setup or clock-to-output, so port registers sit at the pin
-edge.
+edge. The partition is closed with a ``BUFx2`` driving each input, and its
+timing views carry no transition limit, so the top's constraints hold every
+pin, the copies' inputs included, to the library's 320 ps.
 
 Clock trees
 ~~~~~~~~~~~

@@ -280,14 +280,27 @@ before global and detailed routing.
      - gbx_top_run11.rst
    * - top-11
      - ``gbx_top``
-     - global route and its repair; detailed route stopped (memory)
-     - -181.4 (after the repair at global route, estimate)
-     - -17,300
-     - +1.4 (func, global-route estimate)
+     - GDS; whole sign-off run: SIGNOFF FAIL (21 checks pass; routing,
+       LVS, crossings and a stale levels row fail; slack, clocks,
+       electrical and IR drop open)
+     - -254.9 (sign-off, func SS; -181.4 after the repair at global route)
+     - -51,400 (1,726 endpoints)
+     - func -5.8 at FF (88 endpoints); capture -562.4 at SS
      - 332 (the repair's global route)
-     -
+     - 45 markers after 9 passes (3 shorts)
      -
      - gbx_top_run11.rst
+   * - top-12
+     - ``gbx_top``
+     - global route after the clock balance; the repair stopped on a tool
+       assertion
+     - -440.1 (the repair's global route, estimate)
+     - -150,200
+     - -45.5 (func, global-route estimate)
+     - 345
+     -
+     -
+     - gbx_top_run12.rst
    * - port-13
      - ``gbx_port``
      - GDS; whole sign-off run: SIGNOFF FAIL on the stale pending row of

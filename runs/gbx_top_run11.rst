@@ -95,15 +95,136 @@ the hold repair put in 1,053 hold buffers for 731 endpoints. After it:
 setup -181.4 ps (TNS -17.3 ns; run top-10: -173.3 ps, TNS -141.7 ns), hold
 +1.4 ps, overflow 332, 1,566,749 um.
 
-Detailed route: stopped
-=======================
+Detailed route
+==============
 
-The detailed route started beside run port-13's second ECO round's route.
-Eight minutes in, in its first pass, the partition's ECO route held 26.6 GB
-and the top's 20.2 GB, with 2 GB of the machine's 47 GB left, so the top's
-route was stopped by hand to keep the partition's run (run top-10's route
-had run beside run port-12's at 39 GB in all; the partition's ECO route
-now holds more). The partition's ECO routed until 01:10, and its sign-off
-run followed, so run top-11 ends at global route: no detailed route, GDS or
-sign-off run. The top's figures in README stay those of run top-10 and its
-partial sign-off run.
+The first detailed route started beside run port-13's second ECO round's
+route. Eight minutes in, the partition's ECO route held 26.6 GB and the
+top's 20.2 GB, with 2 GB of the machine's 47 GB left, so the top's route was
+stopped by hand. It ran again alone from the saved global route (``make
+top-route``, 8 threads, beside run top-12's early stages on 6), peaking at
+22.9 GB, and stopped after its nine passes (``-droute_end_iter 8``) in 66
+minutes with 45 markers left:
+
+.. code-block:: text
+
+   Completing 100% with 14654 violations.   (pass 0)
+   ... 4353, 3162, 319, 221, 75, 46, 45
+   Completing 100% with 45 violations.      (pass 8)
+
+Of the 45, 37 are M5 spacing markers between VSS and a lane output pin at
+the die's south edge (lane0_tx_data[473] at x = 127.8 um, among others):
+each lane pin stands on M5, 0.4 um long, under its copy's pin, and the top's
+M5 strap over the south channel's rows starts 0.517 um from the edge and
+0.048 um beside the pin, so the wire that leaves the pin northward passes
+the strap's end too close. The other 8 (3 shorts on M2 and M3, and end-of-line
+and spacing markers on M3) lie in one spot at (331, 130) um, in the pool's
+east spill multiplexers, whose gated data nets fan out to 64 and more
+loads. Run top-10, built by the same floorplan and grid scripts, had ended with none, so
+the pins are not new; its routes left them cleanly.
+
+A scripted repair of the markers' 44 signal nets (their wires taken off,
+global route of those nets alone, detailed route around the kept wires)
+was tried on a copy of the routed database. Its first pass reached 100
+markers at 30% and 21.2 GB, and the kernel ended it for memory 13 minutes
+in, with the top's sign-off run and run top-12's global route beside it.
+The script is not in the flow, and the layout was finished with the 45
+markers: 41,181 standard cells (1,541 of the kit's hold buffers; 6,139 taps
+and the fillers left out), the same netlist as after the repair at global
+route.
+
+Finish and sign-off
+===================
+
+The layout was finished to GDS on the views of run port-13's finished
+layout. The whole ``signoff run`` (``-j 5 --record``, 120 minutes, beside
+the top's netlist simulations and run top-12) read those views and the
+partition's GDS, and ended SIGNOFF FAIL: 21 checks passed (DRC, equivalence,
+bench, gate-level simulation, mutants, coverage, structure, grid, power,
+macros, placement, parasitics, corners, size, constraints and goals among
+them); routing and LVS failed on the router's markers, crossings on one
+chain end, and levels on a stale pending row; slack, clocks, electrical and
+IR drop are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run top-11
+     - Run top-10 (partial run)
+   * - func setup, SS
+     - -254.9 ps (1,726 endpoints, TNS -51.4 ns)
+     - -224.3 ps (2,205, TNS -73.9 ns)
+   * - func setup, TT and FF
+     - -116.8 and -28.3 ps (1 endpoint)
+     - -77.0 ps at TT
+   * - func hold, FF
+     - -5.8 ps (88 endpoints, lane3_rx_data into u_port3)
+     - -23.8 ps (1 endpoint)
+   * - shift hold and output hold, worst
+     - -17.7 and -15.7 ps at FF
+     - -75.2 and -82.3 ps at SS
+   * - capture hold and removal
+     - -562.4 and -437.3 ps at SS
+     - met
+   * - slew, SS (every pin held to 320 ps now)
+     - 2,009 pins, worst 1,484 ps at u_port3/test_mode
+     - 259 pins, worst 841.8 ps
+   * - clocks
+     - clk_fab port skew 122.8 ps, tck in shift 548.6 ps, 12 clock pins
+       over 60 ps of slew
+     - not ended
+   * - static IR drop, VDD and VSS (estimates)
+     - 3.62% and 2.75%
+     - 2.25% and 2.39%
+   * - routing and LVS
+     - 45 markers, 2 shorts
+     - pass
+   * - power at the peak-load workload (estimate)
+     - 518.5 mW
+     - 
+   * - cells (synthesis, final)
+     - 22,391 and 41,181
+     - 22,398 and 37,075
+
+The worst setup path runs from u_port3's status output sts_pool_spill into
+the status counters across the strip, as in run top-10; the global route's
+detours through the rows above the copies are described in
+runs/gbx_top_run12.rst. In capture the port budgets are referred to the
+clock pin of u_test.ir_shift[2] (191 ps at TT), a register on tck itself,
+while the copies' capture registers sit behind their tck pins at 407 ps and
+more, so every lane input into a copy misses hold by several hundred
+picoseconds; run top-10's partial run met capture, and why the reference
+moved was not traced. The capture hold at u_test.u_sync_run.stage[0]
+(-562.4 ps) is a synchronizer's first stage fed from a tck register.
+
+Crossings failed because chain 1 ended on u_sts.snapshot[133], whose
+qualified crossing entry took the path into test_scan_out before the scan
+path's own entry could; the entry now names its clk_fab destinations, and
+``--only crossings`` on the same layout passes (20 of 20). The levels check
+passed under its pending row, which is removed.
+
+Project checks on the final layout
+==================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make sim-top``: four-state reset, scan flush through every chain
+       (WS_INTEST and WS_EXTEST, each copy alone and all four, WS_BYPASS),
+       wrapper, MBIST of all 39 macros with the stuck-macro run
+     - pass
+   * - ``make sim-faults-top``
+     - each fault run fails as it must
+   * - ``make scan-enable-proof`` and its fault
+     - 4,170 of 4,170 pins at the top, 11,341 in the partition; the fault
+       fails on its rewired flop
+   * - ``make check-floorplan`` on both final layouts
+     - 23 of 23 (top SLVT share 7.3%, partition 8.5%)
+   * - ``make flat-timing``
+     - fails: func setup -517.5 ps at SS, hold -46.0 ps at FF, capture
+       hold -562.4 ps at SS (signoff/pending, flat_timing)
+   * - ``make ir-maps``
+     - runs/gbx_top_ir_vdd.png and runs/gbx_top_ir_vss.png

@@ -26,16 +26,16 @@ gbx_top,bench_rx_latency_cycles,7
 gbx_top,bench_tx_fill_pct,51.7
 gbx_top,bench_tx_latency_cycles,8
 gbx_top,bench_tx_underruns,0
-gbx_top,cell_area_um2,4589.17
+gbx_top,cell_area_um2,4833.72
 gbx_top,core_area_um2,137587
 gbx_top,die_area_um2,139873
-gbx_top,excepted_endpoints,21707
-gbx_top,exceptions,56
-gbx_top,hold_slack_ns,-0.496719
+gbx_top,excepted_endpoints,31907
+gbx_top,exceptions,58
+gbx_top,hold_slack_ns,-0.562403
 gbx_top,max_delays_ns,12.9412
 gbx_top,period_ns,0.9412
-gbx_top,power_mw,517.559
-gbx_top,setup_slack_ns,-0.377961
+gbx_top,power_mw,518.54
+gbx_top,setup_slack_ns,-0.254872
 gbx_top,synth_cells,22391
-gbx_top,timed_endpoints,79107
-gbx_top,wire_length_um,1.48219e+06
+gbx_top,timed_endpoints,68659
+gbx_top,wire_length_um,1.47477e+06
