@@ -81,6 +81,16 @@ registers left in place; the hook stays in the flow, off by default. A
 target outside the corridor (west or east of the pool macros) is not yet
 tried.
 
+Placement
+=========
+
+The placement kept (registers left in place) ended its repair at -1.8 ps
+of setup at SS (TNS -1.8 ps), in the functional constraints with ideal
+clocks at the top, on the copies' views from run port-13's tree step,
+which carry the copies' insertion delay. This is within 5% of the period
+(-47 ps); run top-1's placed figure had needed the views' clock latency set
+to zero (runs/gbx_top_place.rst).
+
 Global route and its repair
 ===========================
 
@@ -202,7 +212,10 @@ Crossings failed because chain 1 ended on u_sts.snapshot[133], whose
 qualified crossing entry took the path into test_scan_out before the scan
 path's own entry could; the entry now names its clk_fab destinations, and
 ``--only crossings`` on the same layout passes (20 of 20). The levels check
-passed under its pending row, which is removed.
+passed under its pending row, which is removed. A run of those checks with
+LVS and routing on the same layout after these changes (``--only
+crossings,levels,lvs,routing``) passed crossings and levels and read LVS
+and routing open under their new pending rows.
 
 Project checks on the final layout
 ==================================

@@ -112,9 +112,22 @@ the worst path did not. None of these settings is in the flow.
 Next
 ====
 
-The band above the copies has to carry fewer wires or offer more tracks:
-repeaters for the bus nets placed clear of it, further north in the
-strip, whose rows are mostly empty (runs/gbx_top_final.png), or the pool's spill multiplexers and refill fan-out
-spread along the strip instead of clustered by the macros' west ends
-(run top-11's three shorts stood in that cluster at (331, 130) um). Both
-are to be judged at global route before any detailed route.
+Run top-11's global route placed its 244 congestion markers in two columns
+only: 142 at x = 240 to 260 um and 102 at x = 320 to 340 um, both from the
+copies' north edge (y = 124 um) up to y = 160 um. These are the pin edges
+of the two wide pool macros (macro 0 at x = 254.8 um, pins west; macro 1
+ending at x = 324.7 um, pins east; both from y = 152.5 um up), where the
+spill buses, the refill broadcast and the macros' own data and address
+pins all meet, with the spill multiplexers and registers placed beside
+them. The band under the pair (x = 255 to 325 um, from the copies up to the
+macros) holds no rows, by design (tapcell.tcl), so the logic that serves
+both macros stands in the rows just beside it. On run top-11's global
+route the standard cells there cover 33% (1,605 cells, west) and 42%
+(2,142 cells, east) of the 25 by 28 um windows at the band's corners, and
+17% and 28% above them, against 2 to 7% in the rest of the strip; buffers,
+AO21 multiplexers and scan flops make up most of them. The long bus nets
+detour because the buses converge on these two corners, where the cells
+take the tracks the wires need, not because the strip lacks tracks. The
+next trial is to cap the cell density in those columns (a partial
+placement blockage or padding) so that the logic spreads away from the
+pin edges, judged at global route before any detailed route.

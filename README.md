@@ -60,6 +60,7 @@ estimates.
 | Transmit underruns in the peak-load run | 0 | 0 (transmit fill 51.7%, receive fill 70.6%) | bench `+test=workload` |
 | Coverage, lines / branches | at least 90% | partition 98.7 / 97.7%, top 98.8 / 98.2% | `make bench` |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-7 |
+| Placed timing at SS, scan flops and clock gates in | within 5% of the period (-47 ps) | partition -1.16 ps (`clk_port`, ideal clocks); top -1.8 ps (ideal clocks at the top, the copies' views with their insertion delay) | runs port-3 (runs/gbx_port_place.rst) and top-11 (runs/gbx_top_run11.rst) |
 | Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 46,431 standard cells in the final layout, 6,528 of them hold buffers (`COMPACT_BLOCKS` = 6); sign-off size check passes | run port-13, sign-off run port-13 |
 | Top's own size | 18,000 planned, ceiling 36,000 | 22,391 after synthesis (sign-off's size check passes on it); 41,181 standard cells in the final layout, 1,541 of them the kit's hold buffers: over the ceiling (run top-10: 37,075) | run top-11, sign-off run top-11 |
 | Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 70% routed (macros included) | run port-7 |
