@@ -63,6 +63,9 @@ export SCAN_SYNC_FIRST = sync.*stage.*\[0\]
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
+# a cell density cap in percent beside the band under the pool pair
+# (tapcell.tcl); 0 leaves the columns uncapped
+export TOP_POOL_EDGE_DENSITY ?= 0
 # 1 moves the registers that feed several copies to the centre of their
 # loads after global placement (place_global.tcl); off since run top-11's
 # trial, where it crowded the corridor under the pool macros

@@ -184,3 +184,17 @@ utl::info FLW 851 "Scan: [llength $cells] top registers in segments of $sizes"
 # an asynchronous input, so check_setup is reported here rather than enforced
 estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_clock
+
+# The pool edge columns' density cap (tapcell.tcl) serves global placement
+# only: detailed placement takes a partial blockage as a hard one and could
+# not legalise 76 cells with the caps left in (run top-13, DPL-0036).
+set capped 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    odb::dbBlockage_destroy $blockage
+    incr capped
+  }
+}
+if { $capped > 0 } {
+  puts "pool edge density caps taken off after global placement: $capped"
+}

@@ -65,6 +65,22 @@ foreach row [$block getRows] {
 }
 puts "cut $split rows under the pool"
 
+# With TOP_POOL_EDGE_DENSITY set (percent), partial placement blockages cap
+# the cell density in a 30 um column beside each side of the band, from the
+# partitions up to 210 um. In run top-11 the logic that serves both macros
+# stood there at 33 and 42% of the area (2 to 7% elsewhere in the strip),
+# and all 244 global-route congestion markers lay in those two columns.
+set edge_density $::env(TOP_POOL_EDGE_DENSITY)
+if {$edge_density > 0} {
+  set column [expr {round(30.0 * $dbu)}]
+  set column_top [expr {round(210.0 * $dbu)}]
+  foreach {low high} [list [expr {$cut_low - $column}] $cut_low $cut_high [expr {$cut_high + $column}]] {
+    set blockage [odb::dbBlockage_create $block $low $cut_bottom $high $column_top]
+    $blockage setMaxDensity $edge_density
+  }
+  puts "pool edge columns capped at $edge_density% cell density"
+}
+
 # the rows are cut already: a halo here would cut them again around the partitions
 tapcell -distance 25 -halo_width_x 0 -halo_width_y 0 \
   -tapcell_master $::env(TAP_CELL_NAME) \
