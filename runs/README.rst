@@ -301,6 +301,17 @@ before global and detailed routing.
      -
      -
      - gbx_top_run12.rst
+   * - top-13
+     - ``gbx_top``
+     - global route after the clock balance (cell density capped at the
+       pool pin edges during global placement)
+     - -429.3 (the repair's global route, estimate)
+     - -128,900
+     - -75.8 (func, global-route estimate)
+     - 20
+     -
+     -
+     - gbx_top_run13.rst
    * - port-13
      - ``gbx_port``
      - GDS; whole sign-off run: SIGNOFF FAIL on the stale pending row of

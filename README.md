@@ -37,7 +37,11 @@ in signoff/pending with its figure and believed cause. Run top-12
 (runs/gbx_top_run12.rst) held the copies' pins to the library's transition
 limit, which the top's constraints now do in every mode, and showed at
 global route that the buses between the pool and the copies detour through
-the crowded rows above the copies. Figures that name runs port-11,
+the crowded rows above the copies. Run top-13 (runs/gbx_top_run13.rst)
+capped the cell density beside the pool's pin edges: the first global
+route's overflow fell from 250 to 15, but setup did not follow (-429.3 ps
+before repair), its worst paths the shared configuration and the refill
+data crossing most of the strip in one cycle. Figures that name runs port-11,
 port-12 and top-5 to top-10 come from those runs, whose layouts are not in
 the cache any more.
 
@@ -125,8 +129,10 @@ Open, each with its figure in `signoff/pending`:
   against the ceiling of 36,000. Flat timing fails on the same paths
   (-517.5 ps at SS). Run top-12 showed that buffering the copies' inputs
   alone does not help while the buses detour through the rows above the
-  copies; the next step is to keep the bus repeaters and the pool's spill
-  multiplexers out of that band, judged at global route.
+  copies, and run top-13 showed that with that congestion gone the wires
+  that cross most of the strip in one cycle (the shared configuration into
+  u_port3, the refill data into the outer copies) remain; a register stage
+  near each copy would be an RTL change with run top-13 as its report.
 - The refill margin at 1x400G under a fabric backlog: the bench's refill
   run passes with no underrun, but a probe inside the design read a bank
   margin down to 1 cycle, below the 5.3 cycles derived in the
@@ -146,7 +152,7 @@ folder.
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
 | `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in two rounds on its extracted parasitics, one mode and corner a session, then in a hold round lists the hold misses of every mode at SS, TT and FF and mends them at SS where setup allows (`ECO_HOLD_FIX=0` leaves it out), and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial) |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial) |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan`, `make check-floorplan-fault` | the floorplan, scan and SLVT targets on the placed (or, with `TOP_ODB` and `PORT_ODB`, the final) databases; the fault target must see each bad input in tests/cases fail on its own item |
