@@ -26,8 +26,9 @@ only because run port-12's pending row for slack no longer matched any
 miss; with the row removed the whole run, repeated on the same layout,
 ended **SIGNOFF PASS gbx_port** (28 checks passed).
 The top is run top-11 (runs/gbx_top_run11.rst, flow of commit c8286c1,
-signed off with the constraints and sign-off configuration of commit
-aa9d441): routed with 45 router markers left, finished to GDS, and its
+signed off with the constraints of commit 74dea61, and its crossings,
+levels, LVS and routing run again with the sign-off configuration of
+commit aa9d441): routed with 45 router markers left, finished to GDS, and its
 whole sign-off run in every mode at SS, TT and FF ended **SIGNOFF FAIL
 gbx_top**. 21 checks pass, DRC, equivalence, the gate-level bench and the
 mutants among them. Routing and LVS fail on the router's markers (3 shorts
@@ -52,7 +53,7 @@ the cache any more.
 Figures are from the RTL of commit 8c1d5a7 (frozen). The partition's
 rows come from run port-13 and its whole sign-off run (flow of commit
 cc1b0a8) where they name it, and from earlier runs where they name those; the top's rows come from run top-11 and its whole sign-off run
-(commit aa9d441) where they name it, and from earlier runs where they
+(commit 74dea61) where they name it, and from earlier runs where they
 name those. Figures that rest on the typical-only SRAM views are
 estimates.
 
