@@ -35,3 +35,9 @@ uncertainty_ns = [0.008, 0.028]
 name = ["*"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: the frozen RTL's synthesized area, macros included,
+# at the planned 52% utilization (50.1% in 137.106 by 118.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 16300

@@ -105,3 +105,10 @@ max = 9
 [[goal]]
 figure = "bench_tx_underruns"
 max = 0
+
+# outline at RTL freeze: four partition outlines in a row, three channels of
+# at most 10 um, and the strip for an outline of about 2.5:1
+# (579.474 by 241.38 um with 8.05 um channels)
+[[goal]]
+figure = "die_area_um2"
+max = 141300
