@@ -27,6 +27,7 @@
     "rtl/gbx_wrapper.sv",
     "rtl/gbx_port_mbist.sv",
     "rtl/gbx_top.sv",
+    "rtl/gbx_interface.sv",
     "rtl/gbx_ahb.sv",
     "rtl/gbx_cfg.sv",
     "rtl/gbx_pool.sv",

@@ -7,11 +7,12 @@ module gbx_pool (
   output logic [3:0]         rsv_gnt,
   input  logic [3:0]         spill_valid,
   input  logic [3:0][517:0]  spill_data,
-  output logic [3:0]         spill_ready,
+  output logic [3:0]         spill_take,
   input  logic [3:0]         spill_end,
   input  logic [3:0]         refill_req,
   output logic [3:0]         refill_valid,
-  output logic [517:0]       refill_data,
+  output logic [517:0]       refill_west_data,
+  output logic [517:0]       refill_east_data,
   input  logic [3:0]         clear,
   input  logic               mbist_start,
   output logic               mbist_done,
@@ -98,7 +99,13 @@ module gbx_pool (
   logic [543:0]     ram_wdata;
   logic [543:0]     ram_rdata;
   logic [7:0]       ram_rlink;
+  logic [3:0]       refill_loaded;
+  logic [517:0]     refill_data;
   logic             refill_clk;
+  logic [1:0]       refill_west_valid;
+  logic [1:0]       refill_east_valid;
+  logic             refill_west_clk;
+  logic             refill_east_clk;
 
   // mbist
   logic             mbist_active;
@@ -137,7 +144,7 @@ module gbx_pool (
     .spill_valid (spill_valid[1:0]),
     .spill_data0 (spill_data[0]),
     .spill_data1 (spill_data[1]),
-    .spill_ready (spill_ready[1:0]),
+    .spill_take  (spill_take[1:0]),
     .beat_written(side_written[0]),
     .beat_valid  (side_valid[0]),
     .beat_port   (side_port[0]),
@@ -152,7 +159,7 @@ module gbx_pool (
     .spill_valid (spill_valid[3:2]),
     .spill_data0 (spill_data[2]),
     .spill_data1 (spill_data[3]),
-    .spill_ready (spill_ready[3:2]),
+    .spill_take  (spill_take[3:2]),
     .beat_written(side_written[1]),
     .beat_valid  (side_valid[1]),
     .beat_port   (side_port[1]),
@@ -179,7 +186,7 @@ module gbx_pool (
   // per-port conditions
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      side_holds[p] = side_valid[p / 2] && side_port[p / 2] == 1'(p % 2);
+      side_holds[p] = (side_valid[p / 2] && side_port[p / 2] == 1'(p % 2)) || spill_take[p];
       deliver[p] = ~draining[p] & ~kill[p];
       head_now[p] = (read2_valid && read2_port == 2'(p)) ? ram_rlink : head[p];
       read_eligible[p] = unread[p] != 8'd0
@@ -391,14 +398,14 @@ module gbx_pool (
       ram_write <= 1'b0;
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
-      refill_valid <= '0;
+      refill_loaded <= '0;
     end else begin
       ram_enable <= read_go | write_real;
       ram_write <= write_real;
       read1_valid <= read_go;
       read2_valid <= read1_valid;
       for (int p = 0; p < 4; p++) begin
-        refill_valid[p] <= read2_valid && read2_deliver && read2_port == 2'(p) && !kill[p];
+        refill_loaded[p] <= read2_valid && read2_deliver && read2_port == 2'(p) && !kill[p];
       end
     end
   end
@@ -425,6 +432,43 @@ module gbx_pool (
 
   always_ff @(posedge refill_clk) begin
     refill_data <= ram_rdata[517:0];
+  end
+
+  // refill side registers, one over each channel beside the pair. The kill
+  // also covers this stage, so that a unit sees answers of a cleared port
+  // only in the two cycles it ignores.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_west_valid <= '0;
+      refill_east_valid <= '0;
+    end else begin
+      refill_west_valid <= refill_loaded[1:0] & ~kill[1:0];
+      refill_east_valid <= refill_loaded[3:2] & ~kill[3:2];
+    end
+  end
+
+  assign refill_valid = {refill_east_valid, refill_west_valid};
+
+  gbx_clock_gate u_refill_west_gate (
+    .clk        (clk),
+    .enable     (|refill_loaded[1:0]),
+    .test_enable(test_scan_en),
+    .gated_clk  (refill_west_clk)
+  );
+
+  always_ff @(posedge refill_west_clk) begin
+    refill_west_data <= refill_data;
+  end
+
+  gbx_clock_gate u_refill_east_gate (
+    .clk        (clk),
+    .enable     (|refill_loaded[3:2]),
+    .test_enable(test_scan_en),
+    .gated_clk  (refill_east_clk)
+  );
+
+  always_ff @(posedge refill_east_clk) begin
+    refill_east_data <= refill_data;
   end
 
   // memory test

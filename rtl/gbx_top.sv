@@ -155,17 +155,44 @@ module gbx_top (
   logic [3:0]       wso;
   logic [3:0][7:0]  scan;
 
-  logic [3:0]       pool_rsv_req;
-  logic [3:0][7:0]  pool_rsv_len;
-  logic [3:0]       pool_rsv_gnt;
-  logic [3:0]       pool_spill_valid;
+  logic [3:0]        copy_rsv_req;
+  logic [3:0][7:0]   copy_rsv_len;
+  logic [3:0]        copy_rsv_gnt;
+  logic [3:0]        copy_spill_valid;
+  logic [3:0][517:0] copy_spill_data;
+  logic [3:0]        copy_spill_ready;
+  logic [3:0]        copy_spill_end;
+  logic [3:0]        copy_refill_req;
+  logic [3:0]        copy_refill_valid;
+  logic [3:0][517:0] copy_refill_data;
+  logic [3:0]        copy_clear;
+
+  logic [3:0][1:0]   copy_breakout;
+  logic [3:0][3:0]   copy_jitter;
+  logic [3:0][7:0]   copy_mtu;
+  logic [3:0][17:0]  copy_mkr_period_100;
+  logic [3:0][17:0]  copy_mkr_period_200;
+  logic [3:0][17:0]  copy_mkr_period_400;
+
+  logic [3:0]        copy_sts_rx_beat;
+  logic [3:0]        copy_sts_tx_beat;
+  logic [3:0]        copy_sts_tx_underrun;
+  logic [3:0][1:0]   copy_sts_rx_drop;
+  logic [3:0][1:0]   copy_sts_rx_marker;
+  logic [3:0]        copy_sts_pool_spill;
+
+  logic [3:0]        pool_rsv_req;
+  logic [3:0][7:0]   pool_rsv_len;
+  logic [3:0]        pool_rsv_gnt;
+  logic [3:0]        pool_spill_valid;
   logic [3:0][517:0] pool_spill_data;
-  logic [3:0]       pool_spill_ready;
-  logic [3:0]       pool_spill_end;
-  logic [3:0]       pool_refill_req;
-  logic [3:0]       pool_refill_valid;
-  logic [517:0]     pool_refill_data;
-  logic [3:0]       pool_clear;
+  logic [3:0]        pool_spill_take;
+  logic [3:0]        pool_spill_end;
+  logic [3:0]        pool_refill_req;
+  logic [3:0]        pool_refill_valid;
+  logic [517:0]      pool_refill_west_data;
+  logic [517:0]      pool_refill_east_data;
+  logic [3:0]        pool_clear;
 
   logic [3:0][1:0]  cfg_breakout;
   logic [3:0]       cfg_jitter;
@@ -224,11 +251,8 @@ module gbx_top (
     rst_core_n <= rst_sync_n;
   end
 
-  // the ports leave reset once the register file has been applied
+  // port domain reset, shown in STATUS
   always_ff @(posedge clk_port_core) begin
-    for (int p = 0; p < 4; p++) begin
-      rst_part_n[p] <= rst_core_n & cfg_ready;
-    end
     port_reset <= ~(rst_core_n & cfg_ready);
   end
 
@@ -275,29 +299,29 @@ module gbx_top (
     .clk_port           (clk_port),
     .tck                (tck),
     .rst_port_n         (rst_part_n[0]),
-    .pool_rsv_req       (pool_rsv_req[0]),
-    .pool_rsv_len       (pool_rsv_len[0]),
-    .pool_rsv_gnt       (pool_rsv_gnt[0]),
-    .pool_spill_valid   (pool_spill_valid[0]),
-    .pool_spill_data    (pool_spill_data[0]),
-    .pool_spill_ready   (pool_spill_ready[0]),
-    .pool_spill_end     (pool_spill_end[0]),
-    .pool_refill_req    (pool_refill_req[0]),
-    .pool_refill_valid  (pool_refill_valid[0]),
-    .pool_refill_data   (pool_refill_data),
-    .pool_clear         (pool_clear[0]),
-    .cfg_breakout       (cfg_breakout[0]),
-    .cfg_jitter         (cfg_jitter),
-    .cfg_mtu            (cfg_mtu),
-    .cfg_mkr_period_100 (cfg_mkr_period_100),
-    .cfg_mkr_period_200 (cfg_mkr_period_200),
-    .cfg_mkr_period_400 (cfg_mkr_period_400),
-    .sts_rx_beat        (sts_rx_beat[0]),
-    .sts_tx_beat        (sts_tx_beat[0]),
-    .sts_tx_underrun    (sts_tx_underrun[0]),
-    .sts_rx_drop        (sts_rx_drop[0]),
-    .sts_rx_marker      (sts_rx_marker[0]),
-    .sts_pool_spill     (sts_pool_spill[0])
+    .pool_rsv_req       (copy_rsv_req[0]),
+    .pool_rsv_len       (copy_rsv_len[0]),
+    .pool_rsv_gnt       (copy_rsv_gnt[0]),
+    .pool_spill_valid   (copy_spill_valid[0]),
+    .pool_spill_data    (copy_spill_data[0]),
+    .pool_spill_ready   (copy_spill_ready[0]),
+    .pool_spill_end     (copy_spill_end[0]),
+    .pool_refill_req    (copy_refill_req[0]),
+    .pool_refill_valid  (copy_refill_valid[0]),
+    .pool_refill_data   (copy_refill_data[0]),
+    .pool_clear         (copy_clear[0]),
+    .cfg_breakout       (copy_breakout[0]),
+    .cfg_jitter         (copy_jitter[0]),
+    .cfg_mtu            (copy_mtu[0]),
+    .cfg_mkr_period_100 (copy_mkr_period_100[0]),
+    .cfg_mkr_period_200 (copy_mkr_period_200[0]),
+    .cfg_mkr_period_400 (copy_mkr_period_400[0]),
+    .sts_rx_beat        (copy_sts_rx_beat[0]),
+    .sts_tx_beat        (copy_sts_tx_beat[0]),
+    .sts_tx_underrun    (copy_sts_tx_underrun[0]),
+    .sts_rx_drop        (copy_sts_rx_drop[0]),
+    .sts_rx_marker      (copy_sts_rx_marker[0]),
+    .sts_pool_spill     (copy_sts_pool_spill[0])
   );
 
   gbx_port u_port1 (
@@ -342,29 +366,29 @@ module gbx_top (
     .clk_port           (clk_port),
     .tck                (tck),
     .rst_port_n         (rst_part_n[1]),
-    .pool_rsv_req       (pool_rsv_req[1]),
-    .pool_rsv_len       (pool_rsv_len[1]),
-    .pool_rsv_gnt       (pool_rsv_gnt[1]),
-    .pool_spill_valid   (pool_spill_valid[1]),
-    .pool_spill_data    (pool_spill_data[1]),
-    .pool_spill_ready   (pool_spill_ready[1]),
-    .pool_spill_end     (pool_spill_end[1]),
-    .pool_refill_req    (pool_refill_req[1]),
-    .pool_refill_valid  (pool_refill_valid[1]),
-    .pool_refill_data   (pool_refill_data),
-    .pool_clear         (pool_clear[1]),
-    .cfg_breakout       (cfg_breakout[1]),
-    .cfg_jitter         (cfg_jitter),
-    .cfg_mtu            (cfg_mtu),
-    .cfg_mkr_period_100 (cfg_mkr_period_100),
-    .cfg_mkr_period_200 (cfg_mkr_period_200),
-    .cfg_mkr_period_400 (cfg_mkr_period_400),
-    .sts_rx_beat        (sts_rx_beat[1]),
-    .sts_tx_beat        (sts_tx_beat[1]),
-    .sts_tx_underrun    (sts_tx_underrun[1]),
-    .sts_rx_drop        (sts_rx_drop[1]),
-    .sts_rx_marker      (sts_rx_marker[1]),
-    .sts_pool_spill     (sts_pool_spill[1])
+    .pool_rsv_req       (copy_rsv_req[1]),
+    .pool_rsv_len       (copy_rsv_len[1]),
+    .pool_rsv_gnt       (copy_rsv_gnt[1]),
+    .pool_spill_valid   (copy_spill_valid[1]),
+    .pool_spill_data    (copy_spill_data[1]),
+    .pool_spill_ready   (copy_spill_ready[1]),
+    .pool_spill_end     (copy_spill_end[1]),
+    .pool_refill_req    (copy_refill_req[1]),
+    .pool_refill_valid  (copy_refill_valid[1]),
+    .pool_refill_data   (copy_refill_data[1]),
+    .pool_clear         (copy_clear[1]),
+    .cfg_breakout       (copy_breakout[1]),
+    .cfg_jitter         (copy_jitter[1]),
+    .cfg_mtu            (copy_mtu[1]),
+    .cfg_mkr_period_100 (copy_mkr_period_100[1]),
+    .cfg_mkr_period_200 (copy_mkr_period_200[1]),
+    .cfg_mkr_period_400 (copy_mkr_period_400[1]),
+    .sts_rx_beat        (copy_sts_rx_beat[1]),
+    .sts_tx_beat        (copy_sts_tx_beat[1]),
+    .sts_tx_underrun    (copy_sts_tx_underrun[1]),
+    .sts_rx_drop        (copy_sts_rx_drop[1]),
+    .sts_rx_marker      (copy_sts_rx_marker[1]),
+    .sts_pool_spill     (copy_sts_pool_spill[1])
   );
 
   gbx_port u_port2 (
@@ -409,29 +433,29 @@ module gbx_top (
     .clk_port           (clk_port),
     .tck                (tck),
     .rst_port_n         (rst_part_n[2]),
-    .pool_rsv_req       (pool_rsv_req[2]),
-    .pool_rsv_len       (pool_rsv_len[2]),
-    .pool_rsv_gnt       (pool_rsv_gnt[2]),
-    .pool_spill_valid   (pool_spill_valid[2]),
-    .pool_spill_data    (pool_spill_data[2]),
-    .pool_spill_ready   (pool_spill_ready[2]),
-    .pool_spill_end     (pool_spill_end[2]),
-    .pool_refill_req    (pool_refill_req[2]),
-    .pool_refill_valid  (pool_refill_valid[2]),
-    .pool_refill_data   (pool_refill_data),
-    .pool_clear         (pool_clear[2]),
-    .cfg_breakout       (cfg_breakout[2]),
-    .cfg_jitter         (cfg_jitter),
-    .cfg_mtu            (cfg_mtu),
-    .cfg_mkr_period_100 (cfg_mkr_period_100),
-    .cfg_mkr_period_200 (cfg_mkr_period_200),
-    .cfg_mkr_period_400 (cfg_mkr_period_400),
-    .sts_rx_beat        (sts_rx_beat[2]),
-    .sts_tx_beat        (sts_tx_beat[2]),
-    .sts_tx_underrun    (sts_tx_underrun[2]),
-    .sts_rx_drop        (sts_rx_drop[2]),
-    .sts_rx_marker      (sts_rx_marker[2]),
-    .sts_pool_spill     (sts_pool_spill[2])
+    .pool_rsv_req       (copy_rsv_req[2]),
+    .pool_rsv_len       (copy_rsv_len[2]),
+    .pool_rsv_gnt       (copy_rsv_gnt[2]),
+    .pool_spill_valid   (copy_spill_valid[2]),
+    .pool_spill_data    (copy_spill_data[2]),
+    .pool_spill_ready   (copy_spill_ready[2]),
+    .pool_spill_end     (copy_spill_end[2]),
+    .pool_refill_req    (copy_refill_req[2]),
+    .pool_refill_valid  (copy_refill_valid[2]),
+    .pool_refill_data   (copy_refill_data[2]),
+    .pool_clear         (copy_clear[2]),
+    .cfg_breakout       (copy_breakout[2]),
+    .cfg_jitter         (copy_jitter[2]),
+    .cfg_mtu            (copy_mtu[2]),
+    .cfg_mkr_period_100 (copy_mkr_period_100[2]),
+    .cfg_mkr_period_200 (copy_mkr_period_200[2]),
+    .cfg_mkr_period_400 (copy_mkr_period_400[2]),
+    .sts_rx_beat        (copy_sts_rx_beat[2]),
+    .sts_tx_beat        (copy_sts_tx_beat[2]),
+    .sts_tx_underrun    (copy_sts_tx_underrun[2]),
+    .sts_rx_drop        (copy_sts_rx_drop[2]),
+    .sts_rx_marker      (copy_sts_rx_marker[2]),
+    .sts_pool_spill     (copy_sts_pool_spill[2])
   );
 
   gbx_port u_port3 (
@@ -476,29 +500,29 @@ module gbx_top (
     .clk_port           (clk_port),
     .tck                (tck),
     .rst_port_n         (rst_part_n[3]),
-    .pool_rsv_req       (pool_rsv_req[3]),
-    .pool_rsv_len       (pool_rsv_len[3]),
-    .pool_rsv_gnt       (pool_rsv_gnt[3]),
-    .pool_spill_valid   (pool_spill_valid[3]),
-    .pool_spill_data    (pool_spill_data[3]),
-    .pool_spill_ready   (pool_spill_ready[3]),
-    .pool_spill_end     (pool_spill_end[3]),
-    .pool_refill_req    (pool_refill_req[3]),
-    .pool_refill_valid  (pool_refill_valid[3]),
-    .pool_refill_data   (pool_refill_data),
-    .pool_clear         (pool_clear[3]),
-    .cfg_breakout       (cfg_breakout[3]),
-    .cfg_jitter         (cfg_jitter),
-    .cfg_mtu            (cfg_mtu),
-    .cfg_mkr_period_100 (cfg_mkr_period_100),
-    .cfg_mkr_period_200 (cfg_mkr_period_200),
-    .cfg_mkr_period_400 (cfg_mkr_period_400),
-    .sts_rx_beat        (sts_rx_beat[3]),
-    .sts_tx_beat        (sts_tx_beat[3]),
-    .sts_tx_underrun    (sts_tx_underrun[3]),
-    .sts_rx_drop        (sts_rx_drop[3]),
-    .sts_rx_marker      (sts_rx_marker[3]),
-    .sts_pool_spill     (sts_pool_spill[3])
+    .pool_rsv_req       (copy_rsv_req[3]),
+    .pool_rsv_len       (copy_rsv_len[3]),
+    .pool_rsv_gnt       (copy_rsv_gnt[3]),
+    .pool_spill_valid   (copy_spill_valid[3]),
+    .pool_spill_data    (copy_spill_data[3]),
+    .pool_spill_ready   (copy_spill_ready[3]),
+    .pool_spill_end     (copy_spill_end[3]),
+    .pool_refill_req    (copy_refill_req[3]),
+    .pool_refill_valid  (copy_refill_valid[3]),
+    .pool_refill_data   (copy_refill_data[3]),
+    .pool_clear         (copy_clear[3]),
+    .cfg_breakout       (copy_breakout[3]),
+    .cfg_jitter         (copy_jitter[3]),
+    .cfg_mtu            (copy_mtu[3]),
+    .cfg_mkr_period_100 (copy_mkr_period_100[3]),
+    .cfg_mkr_period_200 (copy_mkr_period_200[3]),
+    .cfg_mkr_period_400 (copy_mkr_period_400[3]),
+    .sts_rx_beat        (copy_sts_rx_beat[3]),
+    .sts_tx_beat        (copy_sts_tx_beat[3]),
+    .sts_tx_underrun    (copy_sts_tx_underrun[3]),
+    .sts_rx_drop        (copy_sts_rx_drop[3]),
+    .sts_rx_marker      (copy_sts_rx_marker[3]),
+    .sts_pool_spill     (copy_sts_pool_spill[3])
   );
   assign link_up = {fab3_link_up, fab2_link_up, fab1_link_up, fab0_link_up};
 
@@ -512,25 +536,247 @@ module gbx_top (
   gbx_scan_anchor u_chain_top_end_6 (.in(scan[3][6]), .out(test_scan_out[6]));
   gbx_scan_anchor u_chain_top_end_7 (.in(scan[3][7]), .out(test_scan_out[7]));
 
+  // interface units, one above each copy
+  gbx_interface u_interface0 (
+    .clk                   (clk_port_core),
+    .rst_n                 (rst_core_n),
+    .test_scan_en          (test_scan_en),
+    .cfg_ready             (cfg_ready),
+    .applied_breakout      (cfg_breakout[0]),
+    .applied_jitter        (cfg_jitter),
+    .applied_mtu           (cfg_mtu),
+    .applied_mkr_period_100(cfg_mkr_period_100),
+    .applied_mkr_period_200(cfg_mkr_period_200),
+    .applied_mkr_period_400(cfg_mkr_period_400),
+    .rst_port_n            (rst_part_n[0]),
+    .cfg_breakout          (copy_breakout[0]),
+    .cfg_jitter            (copy_jitter[0]),
+    .cfg_mtu               (copy_mtu[0]),
+    .cfg_mkr_period_100    (copy_mkr_period_100[0]),
+    .cfg_mkr_period_200    (copy_mkr_period_200[0]),
+    .cfg_mkr_period_400    (copy_mkr_period_400[0]),
+    .fab_link_up           (link_up[0]),
+    .pool_rsv_req          (copy_rsv_req[0]),
+    .pool_rsv_len          (copy_rsv_len[0]),
+    .pool_rsv_gnt          (copy_rsv_gnt[0]),
+    .pool_spill_valid      (copy_spill_valid[0]),
+    .pool_spill_data       (copy_spill_data[0]),
+    .pool_spill_ready      (copy_spill_ready[0]),
+    .pool_spill_end        (copy_spill_end[0]),
+    .pool_refill_req       (copy_refill_req[0]),
+    .pool_refill_valid     (copy_refill_valid[0]),
+    .pool_refill_data      (copy_refill_data[0]),
+    .pool_clear            (copy_clear[0]),
+    .sts_rx_beat           (copy_sts_rx_beat[0]),
+    .sts_tx_beat           (copy_sts_tx_beat[0]),
+    .sts_tx_underrun       (copy_sts_tx_underrun[0]),
+    .sts_rx_drop           (copy_sts_rx_drop[0]),
+    .sts_rx_marker         (copy_sts_rx_marker[0]),
+    .sts_pool_spill        (copy_sts_pool_spill[0]),
+    .rsv_req               (pool_rsv_req[0]),
+    .rsv_len               (pool_rsv_len[0]),
+    .rsv_gnt               (pool_rsv_gnt[0]),
+    .spill_valid           (pool_spill_valid[0]),
+    .spill_data            (pool_spill_data[0]),
+    .spill_take            (pool_spill_take[0]),
+    .spill_end             (pool_spill_end[0]),
+    .refill_req            (pool_refill_req[0]),
+    .refill_valid          (pool_refill_valid[0]),
+    .refill_data           (pool_refill_west_data),
+    .clear                 (pool_clear[0]),
+    .status_rx_beat        (sts_rx_beat[0]),
+    .status_tx_beat        (sts_tx_beat[0]),
+    .status_tx_underrun    (sts_tx_underrun[0]),
+    .status_rx_drop        (sts_rx_drop[0]),
+    .status_rx_marker      (sts_rx_marker[0]),
+    .status_pool_spill     (sts_pool_spill[0])
+  );
+
+  gbx_interface u_interface1 (
+    .clk                   (clk_port_core),
+    .rst_n                 (rst_core_n),
+    .test_scan_en          (test_scan_en),
+    .cfg_ready             (cfg_ready),
+    .applied_breakout      (cfg_breakout[1]),
+    .applied_jitter        (cfg_jitter),
+    .applied_mtu           (cfg_mtu),
+    .applied_mkr_period_100(cfg_mkr_period_100),
+    .applied_mkr_period_200(cfg_mkr_period_200),
+    .applied_mkr_period_400(cfg_mkr_period_400),
+    .rst_port_n            (rst_part_n[1]),
+    .cfg_breakout          (copy_breakout[1]),
+    .cfg_jitter            (copy_jitter[1]),
+    .cfg_mtu               (copy_mtu[1]),
+    .cfg_mkr_period_100    (copy_mkr_period_100[1]),
+    .cfg_mkr_period_200    (copy_mkr_period_200[1]),
+    .cfg_mkr_period_400    (copy_mkr_period_400[1]),
+    .fab_link_up           (link_up[1]),
+    .pool_rsv_req          (copy_rsv_req[1]),
+    .pool_rsv_len          (copy_rsv_len[1]),
+    .pool_rsv_gnt          (copy_rsv_gnt[1]),
+    .pool_spill_valid      (copy_spill_valid[1]),
+    .pool_spill_data       (copy_spill_data[1]),
+    .pool_spill_ready      (copy_spill_ready[1]),
+    .pool_spill_end        (copy_spill_end[1]),
+    .pool_refill_req       (copy_refill_req[1]),
+    .pool_refill_valid     (copy_refill_valid[1]),
+    .pool_refill_data      (copy_refill_data[1]),
+    .pool_clear            (copy_clear[1]),
+    .sts_rx_beat           (copy_sts_rx_beat[1]),
+    .sts_tx_beat           (copy_sts_tx_beat[1]),
+    .sts_tx_underrun       (copy_sts_tx_underrun[1]),
+    .sts_rx_drop           (copy_sts_rx_drop[1]),
+    .sts_rx_marker         (copy_sts_rx_marker[1]),
+    .sts_pool_spill        (copy_sts_pool_spill[1]),
+    .rsv_req               (pool_rsv_req[1]),
+    .rsv_len               (pool_rsv_len[1]),
+    .rsv_gnt               (pool_rsv_gnt[1]),
+    .spill_valid           (pool_spill_valid[1]),
+    .spill_data            (pool_spill_data[1]),
+    .spill_take            (pool_spill_take[1]),
+    .spill_end             (pool_spill_end[1]),
+    .refill_req            (pool_refill_req[1]),
+    .refill_valid          (pool_refill_valid[1]),
+    .refill_data           (pool_refill_west_data),
+    .clear                 (pool_clear[1]),
+    .status_rx_beat        (sts_rx_beat[1]),
+    .status_tx_beat        (sts_tx_beat[1]),
+    .status_tx_underrun    (sts_tx_underrun[1]),
+    .status_rx_drop        (sts_rx_drop[1]),
+    .status_rx_marker      (sts_rx_marker[1]),
+    .status_pool_spill     (sts_pool_spill[1])
+  );
+
+  gbx_interface u_interface2 (
+    .clk                   (clk_port_core),
+    .rst_n                 (rst_core_n),
+    .test_scan_en          (test_scan_en),
+    .cfg_ready             (cfg_ready),
+    .applied_breakout      (cfg_breakout[2]),
+    .applied_jitter        (cfg_jitter),
+    .applied_mtu           (cfg_mtu),
+    .applied_mkr_period_100(cfg_mkr_period_100),
+    .applied_mkr_period_200(cfg_mkr_period_200),
+    .applied_mkr_period_400(cfg_mkr_period_400),
+    .rst_port_n            (rst_part_n[2]),
+    .cfg_breakout          (copy_breakout[2]),
+    .cfg_jitter            (copy_jitter[2]),
+    .cfg_mtu               (copy_mtu[2]),
+    .cfg_mkr_period_100    (copy_mkr_period_100[2]),
+    .cfg_mkr_period_200    (copy_mkr_period_200[2]),
+    .cfg_mkr_period_400    (copy_mkr_period_400[2]),
+    .fab_link_up           (link_up[2]),
+    .pool_rsv_req          (copy_rsv_req[2]),
+    .pool_rsv_len          (copy_rsv_len[2]),
+    .pool_rsv_gnt          (copy_rsv_gnt[2]),
+    .pool_spill_valid      (copy_spill_valid[2]),
+    .pool_spill_data       (copy_spill_data[2]),
+    .pool_spill_ready      (copy_spill_ready[2]),
+    .pool_spill_end        (copy_spill_end[2]),
+    .pool_refill_req       (copy_refill_req[2]),
+    .pool_refill_valid     (copy_refill_valid[2]),
+    .pool_refill_data      (copy_refill_data[2]),
+    .pool_clear            (copy_clear[2]),
+    .sts_rx_beat           (copy_sts_rx_beat[2]),
+    .sts_tx_beat           (copy_sts_tx_beat[2]),
+    .sts_tx_underrun       (copy_sts_tx_underrun[2]),
+    .sts_rx_drop           (copy_sts_rx_drop[2]),
+    .sts_rx_marker         (copy_sts_rx_marker[2]),
+    .sts_pool_spill        (copy_sts_pool_spill[2]),
+    .rsv_req               (pool_rsv_req[2]),
+    .rsv_len               (pool_rsv_len[2]),
+    .rsv_gnt               (pool_rsv_gnt[2]),
+    .spill_valid           (pool_spill_valid[2]),
+    .spill_data            (pool_spill_data[2]),
+    .spill_take            (pool_spill_take[2]),
+    .spill_end             (pool_spill_end[2]),
+    .refill_req            (pool_refill_req[2]),
+    .refill_valid          (pool_refill_valid[2]),
+    .refill_data           (pool_refill_east_data),
+    .clear                 (pool_clear[2]),
+    .status_rx_beat        (sts_rx_beat[2]),
+    .status_tx_beat        (sts_tx_beat[2]),
+    .status_tx_underrun    (sts_tx_underrun[2]),
+    .status_rx_drop        (sts_rx_drop[2]),
+    .status_rx_marker      (sts_rx_marker[2]),
+    .status_pool_spill     (sts_pool_spill[2])
+  );
+
+  gbx_interface u_interface3 (
+    .clk                   (clk_port_core),
+    .rst_n                 (rst_core_n),
+    .test_scan_en          (test_scan_en),
+    .cfg_ready             (cfg_ready),
+    .applied_breakout      (cfg_breakout[3]),
+    .applied_jitter        (cfg_jitter),
+    .applied_mtu           (cfg_mtu),
+    .applied_mkr_period_100(cfg_mkr_period_100),
+    .applied_mkr_period_200(cfg_mkr_period_200),
+    .applied_mkr_period_400(cfg_mkr_period_400),
+    .rst_port_n            (rst_part_n[3]),
+    .cfg_breakout          (copy_breakout[3]),
+    .cfg_jitter            (copy_jitter[3]),
+    .cfg_mtu               (copy_mtu[3]),
+    .cfg_mkr_period_100    (copy_mkr_period_100[3]),
+    .cfg_mkr_period_200    (copy_mkr_period_200[3]),
+    .cfg_mkr_period_400    (copy_mkr_period_400[3]),
+    .fab_link_up           (link_up[3]),
+    .pool_rsv_req          (copy_rsv_req[3]),
+    .pool_rsv_len          (copy_rsv_len[3]),
+    .pool_rsv_gnt          (copy_rsv_gnt[3]),
+    .pool_spill_valid      (copy_spill_valid[3]),
+    .pool_spill_data       (copy_spill_data[3]),
+    .pool_spill_ready      (copy_spill_ready[3]),
+    .pool_spill_end        (copy_spill_end[3]),
+    .pool_refill_req       (copy_refill_req[3]),
+    .pool_refill_valid     (copy_refill_valid[3]),
+    .pool_refill_data      (copy_refill_data[3]),
+    .pool_clear            (copy_clear[3]),
+    .sts_rx_beat           (copy_sts_rx_beat[3]),
+    .sts_tx_beat           (copy_sts_tx_beat[3]),
+    .sts_tx_underrun       (copy_sts_tx_underrun[3]),
+    .sts_rx_drop           (copy_sts_rx_drop[3]),
+    .sts_rx_marker         (copy_sts_rx_marker[3]),
+    .sts_pool_spill        (copy_sts_pool_spill[3]),
+    .rsv_req               (pool_rsv_req[3]),
+    .rsv_len               (pool_rsv_len[3]),
+    .rsv_gnt               (pool_rsv_gnt[3]),
+    .spill_valid           (pool_spill_valid[3]),
+    .spill_data            (pool_spill_data[3]),
+    .spill_take            (pool_spill_take[3]),
+    .spill_end             (pool_spill_end[3]),
+    .refill_req            (pool_refill_req[3]),
+    .refill_valid          (pool_refill_valid[3]),
+    .refill_data           (pool_refill_east_data),
+    .clear                 (pool_clear[3]),
+    .status_rx_beat        (sts_rx_beat[3]),
+    .status_tx_beat        (sts_tx_beat[3]),
+    .status_tx_underrun    (sts_tx_underrun[3]),
+    .status_rx_drop        (sts_rx_drop[3]),
+    .status_rx_marker      (sts_rx_marker[3]),
+    .status_pool_spill     (sts_pool_spill[3])
+  );
+
   // overflow pool
   gbx_pool u_pool (
-    .clk         (clk_port_core),
-    .rst_n       (rst_core_n),
-    .test_scan_en(test_scan_en),
-    .rsv_req     (pool_rsv_req),
-    .rsv_len     (pool_rsv_len),
-    .rsv_gnt     (pool_rsv_gnt),
-    .spill_valid (pool_spill_valid),
-    .spill_data  (pool_spill_data),
-    .spill_ready (pool_spill_ready),
-    .spill_end   (pool_spill_end),
-    .refill_req  (pool_refill_req),
-    .refill_valid(pool_refill_valid),
-    .refill_data (pool_refill_data),
-    .clear       (pool_clear),
-    .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_fail  (mbist_fail)
+    .clk             (clk_port_core),
+    .rst_n           (rst_core_n),
+    .test_scan_en    (test_scan_en),
+    .rsv_req         (pool_rsv_req),
+    .rsv_len         (pool_rsv_len),
+    .rsv_gnt         (pool_rsv_gnt),
+    .spill_valid     (pool_spill_valid),
+    .spill_data      (pool_spill_data),
+    .spill_take      (pool_spill_take),
+    .spill_end       (pool_spill_end),
+    .refill_req      (pool_refill_req),
+    .refill_valid    (pool_refill_valid),
+    .refill_west_data(pool_refill_west_data),
+    .refill_east_data(pool_refill_east_data),
+    .clear           (pool_clear),
+    .mbist_start     (mbist_start),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail)
   );
 
   // register file

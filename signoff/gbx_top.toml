@@ -154,10 +154,10 @@ reason = "a copy's outputs come from registers on clk_port in func and mbist and
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg.applied", "u_pool.rsv_gnt", "u_pool.refill_valid", "u_pool.refill_data", "u_pool.u_spill_east.beat_valid", "u_pool.u_spill_east.last_port", "u_pool.u_spill_east.took", "u_pool.u_spill_west.beat_valid", "u_pool.u_spill_west.last_port", "u_pool.u_spill_west.took", "rst_part_n"]
+from = ["u_interface*"]
 to = ["u_port*"]
 modes = ["func", "mbist", "capture"]
-reason = "the top's registers into a copy's pins run on clk_port in func and mbist and on tck in capture, as does the copy; the view gives each pin both clocks' arcs (see above)"
+reason = "the interface units' registers into a copy's pins run on clk_port in func and mbist and on tck in capture, as does the copy; the view gives each pin both clocks' arcs (see above)"
 
 # The chains' last flops drive test_scan_out, which the tester reads in
 # shift alone; with test_scan_en held low the port shows a functional
