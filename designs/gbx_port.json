@@ -62,6 +62,7 @@
       "rtl/gbx_pool_spill.sv",
       "rtl/gbx_sts.sv",
       "rtl/gbx_test.sv",
+      "rtl/gbx_interface.sv",
       "rtl/gbx_top.sv",
       "tb/gbx_ref.sv",
       "tb/gbx_tb_tx_agent.sv",

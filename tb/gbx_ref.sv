@@ -21,6 +21,10 @@ package gbx_ref;
   localparam int TX_LATENCY_MAX = 9;
   localparam int LINK_UP_MAX = 200;
 
+  // cycles a refilled entry is written ahead of its egress read, besides the
+  // sub-port's own fabric beats that hold the bank's write port over it
+  localparam real REFILL_MARGIN = 5.3;
+
   // register map
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_CTRL        = 12'h004;

@@ -307,6 +307,8 @@ module gbx_tb;
   logic [1:0] port_code [4];
   port_config_t port_cfg [4];
   int     figure_lines;
+  string  case_name;
+  bit     powered;
 
   function automatic void fail(string message);
     bench_errors++;
@@ -341,6 +343,10 @@ module gbx_tb;
     port_cycle = 0;
     bench_errors = 0;
     figure_lines = 0;
+    powered = 0;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "";
+    end
     rst_port_n = 0;
     rst_fab_n = 0;
     test_wrstn = 0;
@@ -568,6 +574,7 @@ module gbx_tb;
     @(negedge clk_port);
     rst_port_n = 1;
     wait_links(LINK_UP_MAX, "power-on reset release");
+    powered = 1;
   endtask
 
   function automatic bit all_idle();
@@ -1031,9 +1038,342 @@ module gbx_tb;
     check_counters(0);
   endtask
 
+  // counterexamples of the pool models, each a case of the pool run
+  function automatic bit case_on(string name);
+    return case_name == "" || case_name == name;
+  endfunction
+
+  task automatic reconfigure(logic [1:0] c0, logic [1:0] c1, logic [1:0] c2, logic [1:0] c3, int jitter);
+    set_ports(c0, c1, c2, c3);
+    set_globals(jitter, 240, 81920, 81920, 163840);
+    if (!powered) begin
+      power_on();
+    end else begin
+      write_config_registers();
+      apply_config();
+      wait_cycles(40);
+      wait_links(400, "breakout change");
+      publish_live();
+    end
+    wait_cycles(200);
+  endtask
+
+  task automatic set_ready(int port, int mode);
+    case (port)
+      0: u_tx0.ready_mode = mode;
+      1: u_tx1.ready_mode = mode;
+      2: u_tx2.ready_mode = mode;
+      default: u_tx3.ready_mode = mode;
+    endcase
+  endtask
+
+  function automatic int presented(int port);
+    case (port)
+      0: return u_tx0.drained[0];
+      1: return u_tx1.drained[0];
+      2: return u_tx2.drained[0];
+      default: return u_tx3.drained[0];
+    endcase
+  endfunction
+
+  task automatic wait_drained(int limit);
+    int start;
+    start = port_cycle;
+    wait_cycles(100);
+    while (!(u_tx0.idle && u_tx1.idle && u_tx2.idle && u_tx3.idle) && port_cycle - start < limit) begin
+      wait_cycles(16);
+    end
+    quiesce(2000);
+    check_counters(1);
+  endtask
+
+  // ports 2 and 3 refill jumbos with ready held high, so that the pool reads in most cycles
+  task automatic busy_refills();
+    set_ready(2, 0);
+    set_ready(3, 0);
+    u_tx2.underrun_fatal = 0;
+    u_tx3.underrun_fatal = 0;
+    add_packet(2, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    add_packet(3, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+  endtask
+
+  task automatic case_contiguous_segments();
+    $display("case contiguous_segments");
+    reconfigure(0, 0, 0, 0, 6);
+
+    // port 1 keeps its segment while the others take 300 more entries, so a range kept
+    // at a pointer would wrap into it
+    set_ready(1, 2);
+    add_packet(1, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_cycles(40);
+    add_packet(0, 0, 100, 0, RATE_100, -1, 0, 0, 1);
+    for (int round = 0; round < 2; round++) begin
+      add_packet(2, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+      add_packet(3, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+      add_packet(0, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    end
+    while (!(u_tx0.idle && u_tx2.idle && u_tx3.idle) && port_cycle < 40000) begin
+      wait_cycles(16);
+    end
+    set_ready(1, 1);
+    wait_drained(4000);
+
+    // Four segments of 64 need all 256 entries free. The packets start 120 cycles apart,
+    // so all four hold their reservations before the first release while at most three
+    // refill at once: four refills of 64 beats in 192 cannot keep pace together.
+    set_globals(15, 240, 81920, 81920, 163840);
+    write_config_registers();
+    apply_config();
+    publish_live();
+    for (int p = 0; p < 4; p++) begin
+      add_packet(p, 0, 235, 235 * 64 - 10, RATE_100, -1, 0, 0, 1);
+      wait_cycles(120);
+    end
+    wait_drained(4000);
+  endtask
+
+  task automatic case_grant_after_clear();
+    int seen;
+    $display("case grant_after_clear");
+    reconfigure(1, 0, 0, 0, 15);
+
+    // ports 1 to 3 hold 204 entries, so port 0's request for 72 waits
+    for (int p = 1; p < 4; p++) begin
+      set_ready(p, 2);
+      add_packet(p, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    end
+    wait_cycles(1200);
+    add_packet(0, 1, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_cycles(500);
+
+    // port 0 drains for its new breakout while port 1 still holds its segment, which it
+    // frees after pool_clear
+    seen = presented(1);
+    set_ready(1, 1);
+    while (presented(1) - seen < 100 && port_cycle < 40000) begin
+      wait_cycles(1);
+    end
+    u_tx0.hold_advert = 1;
+    set_ports(0, 0, 0, 0);
+    write_config_registers();
+    apply_config();
+    wait_cycles(40);
+    wait_links(400, "breakout change");
+    u_tx0.hold_advert = 0;
+
+    // the beats that port 0 spilled before the fall are not known to the bench
+    repeat (80) @(negedge clk_fab);
+    begin
+      logic [31:0] spills;
+      ahb_read(counter_address(0, REG_POOL_SPILLS), spills);
+      u_tx0.spills_expected = int'(spills);
+    end
+
+    // port 1 frees its segment after the rise, and only the jumbo sent later may take a
+    // grant
+    wait_cycles(400);
+    add_packet(0, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_cycles(1600);
+    set_ready(2, 1);
+    set_ready(3, 1);
+    wait_drained(6000);
+    for (int p = 0; p < 4; p++) begin
+      add_packet(p, 0, 200, 0, RATE_100, -1, 0, 40 * p, 1);
+    end
+    wait_drained(6000);
+  endtask
+
+  task automatic pulse_port_reset();
+    `ALL_TX(hold_advert = 1)
+    @(negedge clk_port);
+    rst_port_n = 0;
+    `ALL_TX(in_reset = 1)
+    wait_cycles(20);
+    `ALL_RX(clear_request = 1)
+    `ALL_TX(clear_request = 1)
+    @(negedge clk_port);
+    `ALL_TX(in_reset = 0)
+    rst_port_n = 1;
+    wait_links(LINK_UP_MAX, "rst_port_n release");
+    wait_cycles(200);
+    `ALL_TX(hold_advert = 0)
+  endtask
+
+  task automatic burst_after_rise(int port, int subs);
+    for (int sub = 0; sub < subs; sub++) begin
+      for (int k = 0; k < 128 / (8 * subs); k++) begin
+        add_packet(port, sub, 8, 8 * 64, RATE_400, -1, 0, 0, 0);
+      end
+    end
+  endtask
+
+  task automatic case_link_order();
+    $display("case link_order");
+    reconfigure(1, 0, 0, 0, 6);
+    `ALL_TX(down_credit_fatal = 1)
+    for (int k = 0; k < 8; k++) begin
+      add_packet(0, k % 2, 12, 12 * 64, RATE_200, -1, 0, 0, 1);
+    end
+    wait_cycles(60);
+
+    // the new queues are filled from the first credit after the rise
+    burst_after_rise(0, 1);
+    set_ports(0, 0, 0, 0);
+    write_config_registers();
+    apply_config();
+    wait_cycles(40);
+    wait_links(400, "breakout change");
+    wait_drained(3000);
+
+    burst_after_rise(0, 1);
+    pulse_port_reset();
+    wait_drained(3000);
+
+    burst_after_rise(0, 2);
+    set_ports(1, 0, 0, 0);
+    write_config_registers();
+    apply_config();
+    wait_cycles(40);
+    wait_links(400, "breakout change");
+    wait_drained(3000);
+    `ALL_TX(down_credit_fatal = 0)
+  endtask
+
+  task automatic case_read_merge_register();
+    $display("case read_merge_register");
+    reconfigure(0, 0, 0, 0, 6);
+
+    // port 1's last beat is its only spilled beat and reaches the west register while
+    // port 0's spilled beats keep it busy and the refills of ports 2 and 3 hold off writes
+    busy_refills();
+    wait_cycles(300);
+    add_packet(0, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_cycles(20);
+    add_packet(1, 0, 129, 0, RATE_100, -1, 0, 0, 1);
+    set_ready(1, 0);
+    wait_drained(6000);
+    set_ready(1, 1);
+    set_ready(2, 1);
+    set_ready(3, 1);
+  endtask
+
+  task automatic case_read_spill_register();
+    $display("case read_spill_register");
+    reconfigure(0, 1, 0, 0, 6);
+
+    // at 2x200G from 100G, beat 65 is the first spilled beat and the packet's last
+    busy_refills();
+    wait_cycles(300);
+    add_packet(0, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_cycles(330);
+    add_packet(1, 0, 65, 0, RATE_100, -1, 0, 0, 1);
+    set_ready(1, 0);
+    wait_drained(6000);
+    set_ready(1, 1);
+    set_ready(2, 1);
+    set_ready(3, 1);
+    add_packet(1, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_drained(4000);
+  endtask
+
+  task automatic case_refill_room();
+    $display("case refill_room");
+    reconfigure(1, 0, 0, 0, 6);
+
+    // sub-port 1's 64 beats hold the write port while sub-port 0 refills, the burst a
+    // cycle later each time
+    for (int shift = 0; shift < 4; shift++) begin
+      add_packet(0, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+      for (int k = 0; k < 8; k++) begin
+        add_packet(0, 1, 8, 8 * 64, RATE_400, -1, 0, (k == 0) ? 700 + shift : 0, 0);
+      end
+      wait_drained(4000);
+    end
+  endtask
+
+  task automatic case_release_merge_register();
+    $display("case release_merge_register");
+    reconfigure(0, 0, 0, 0, 6);
+
+    // port 0's only spilled beat waits in the west register behind port 1's while port 0
+    // raises its spill end
+    busy_refills();
+    wait_cycles(320);
+    add_packet(1, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_cycles(3);
+    add_packet(0, 0, 163, 163 * 64 - 10, RATE_100, -1, 0, 0, 1);
+    wait_drained(6000);
+    set_ready(2, 1);
+    set_ready(3, 1);
+    add_packet(0, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_drained(4000);
+  endtask
+
+  task automatic case_spill_overrun();
+    $display("case spill_overrun");
+    reconfigure(0, 0, 0, 0, 6);
+
+    // P = 2: the second extra credit must wait until port 0's spill register is empty
+    busy_refills();
+    wait_cycles(320);
+    add_packet(1, 0, 240, 0, RATE_100, -1, 0, 0, 1);
+    wait_cycles(3);
+    add_packet(0, 0, 164, 164 * 64 - 10, RATE_100, -1, 0, 0, 1);
+    wait_drained(6000);
+    set_ready(2, 1);
+    set_ready(3, 1);
+  endtask
+
+  task automatic bounded_ready();
+    `ALL_TX(ready_mode = 1)
+    `ALL_TX(underrun_fatal = 1)
+  endtask
+
+  task automatic run_pool_cases();
+    `ALL_TX(credit_delay = 1)
+    bounded_ready();
+    if (case_on("contiguous_segments")) begin
+      case_contiguous_segments();
+      bounded_ready();
+    end
+    if (case_on("grant_after_clear")) begin
+      case_grant_after_clear();
+      bounded_ready();
+    end
+    if (case_on("link_order")) begin
+      case_link_order();
+      bounded_ready();
+    end
+    if (case_on("read_merge_register")) begin
+      case_read_merge_register();
+      bounded_ready();
+    end
+    if (case_on("read_spill_register")) begin
+      case_read_spill_register();
+      bounded_ready();
+    end
+    if (case_on("refill_room")) begin
+      case_refill_room();
+      bounded_ready();
+    end
+    if (case_on("release_merge_register")) begin
+      case_release_merge_register();
+      bounded_ready();
+    end
+    if (case_on("spill_overrun")) begin
+      case_spill_overrun();
+      bounded_ready();
+    end
+  endtask
+
+
   task automatic run_pool();
     int lone_order [6];
     lone_order = '{0, 1, 2, 1, 3, 3};
+    if (case_name != "") begin
+      run_pool_cases();
+      return;
+    end
     `ALL_TX(credit_delay = 16)
     `ALL_TX(ready_mode = 1)
     `ALL_TX(underrun_fatal = 1)
@@ -1113,6 +1453,7 @@ module gbx_tb;
     end
     quiesce(2000);
     check_counters(1);
+    run_pool_cases();
   endtask
 
   task automatic run_resets();
@@ -1233,9 +1574,13 @@ module gbx_tb;
     `ALL_RX(clear_request = 1)
     `ALL_TX(clear_request = 1)
     @(negedge clk_port);
-    `ALL_RX(junk_when_down = 0)
     `ALL_TX(in_reset = 0)
     rst_port_n = 1;
+
+    // lane blocks stop well before the rise, since the window reads its input register
+    // from the rise on
+    wait_cycles(8);
+    `ALL_RX(junk_when_down = 0)
     wait_links(LINK_UP_MAX, "rst_port_n release");
     `ALL_TX(junk_when_down = 0)
     `ALL_RX(credits_when_down = 0)
