@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .PHONY: all handoff model bench mutants early check-floorplan check-floorplan-fault scan-enable-proof scan-enable-proof-fault \
-  port-input-proof port-input-proof-fault flat-timing ir-maps ci signoff clean
+  port-input-proof port-input-proof-fault flat-timing ir-maps ir-offsets cell-makeup cell-makeup-fault ci signoff clean
 
 all: handoff
 
@@ -10,6 +10,8 @@ include flow/gbx_port/port.mk
 include flow/gbx_top/top.mk
 include scripts/sim.mk
 include scripts/ir_spread.mk
+include scripts/ir_offsets.mk
+include scripts/handoff.mk
 
 # the top reads the partition's abstract
 $(TOP_RESULTS)/1_synth.odb: | $(PORT_BUILD)/abstract/gbx_port.lef
@@ -17,20 +19,9 @@ $(TOP_RESULTS)/1_synth.odb: | $(PORT_BUILD)/abstract/gbx_port.lef
 $(PORT_BUILD)/abstract/gbx_port.lef:
 	$(MAKE) port-abstract
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF = build/handoff
-
-handoff:
-	$(MAKE) port-finish
-	$(MAKE) port-abstract
-	$(MAKE) top-finish
-	mkdir -p $(HANDOFF)
-	for level in gbx_port gbx_top; do \
-	  for kind in gds v spef sdc; do \
-	    cp build/$$level/results/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
-	  done; \
-	done
-	cp $(PORT_BUILD)/abstract/gbx_port.lef $(PORT_BUILD)/abstract/gbx_port_*.lib $(HANDOFF)/
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC,
+# from the finished layouts, read back against sign-off (scripts/handoff.mk)
+handoff: handoff-views handoff-readback
 
 model:
 	$(MAKE) -C model
@@ -43,9 +34,19 @@ mutants:
 	signoff run signoff/gbx_port.toml --only mutants -j 4 --out build/signoff-mutants/gbx_port
 	signoff run signoff/gbx_top.toml --only mutants -j 6 --out build/signoff-mutants/gbx_top
 
-early:
-	signoff run signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb --out build/signoff-early/gbx_port
-	signoff run signoff/gbx_top.toml --early build/gbx_top/results/2_floorplan.odb --out build/signoff-early/gbx_top
+# The top's chains are stitched in its global placement (place_global.tcl),
+# and the bounds on their ends match no path before that, so the top's early
+# check reads that stage's database, built here if it is missing.
+EARLY_PORT_ODB ?= $(PORT_RESULTS)/3_place.odb
+EARLY_TOP_ODB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+EARLY_OUT ?= build/signoff-early
+
+$(TOP_RESULTS)/3_3_place_gp.odb: | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+early: | $(EARLY_TOP_ODB)
+	signoff run signoff/gbx_port.toml --early $(EARLY_PORT_ODB) --out $(EARLY_OUT)/gbx_port
+	signoff run signoff/gbx_top.toml --early $(EARLY_TOP_ODB) --out $(EARLY_OUT)/gbx_top
 
 check-floorplan:
 	openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -63,6 +64,11 @@ check-floorplan-fault:
 	! PORT_CONFIG=tests/cases/floorplan_partition_m7.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
 	  > build/tests/floorplan_partition_m7_check.log 2>&1
 	grep "^FAIL partition routing layers" build/tests/floorplan_partition_m7_check.log
+	TOP_ODB=$(FAULT_TOP_ODB) openroad -exit -no_splash tests/cases/floorplan_sliver_cell.tcl \
+	  > build/tests/floorplan_sliver_cell.log 2>&1
+	! TOP_ODB=build/tests/floorplan_sliver_cell.odb openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > build/tests/floorplan_sliver_cell_check.log 2>&1
+	grep "^FAIL top slivers" build/tests/floorplan_sliver_cell_check.log
 
 # SE of every scan flop, and test_scan_en of every copy, from the level's
 # test_scan_en through buffers and an even number of inverters; the fault
@@ -98,6 +104,34 @@ port-input-proof-fault:
 	status=$$?; \
 	echo "$$output" | grep '^port_input'; \
 	[ $$status -ne 0 ] && echo "$$output" | grep -q ' 1 failed: {fab_tx_data\[0\] -> '
+
+# the cells of each level by kind, at synthesis and in the final layout; the
+# fault run must fail on a missing database and on a buffer that no step of
+# the flow named
+MAKEUP_STAGES ?= 1_synth 6_final
+CELL_MAKEUP = openroad -exit -no_splash -threads 1 scripts/cell_makeup.tcl
+
+cell-makeup:
+	failed=0; \
+	for level in gbx_port gbx_top; do \
+	  for stage in $(MAKEUP_STAGES); do \
+	    ODB=build/$$level/results/$$stage.odb $(CELL_MAKEUP) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+cell-makeup-fault:
+	mkdir -p build/tests
+	echo 'odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] stray_buffer' \
+	  > build/tests/cell_makeup_stray_buffer.tcl
+	output=$$(ODB=build/tests/missing.odb $(CELL_MAKEUP) 2>&1); \
+	status=$$?; \
+	echo "$$output"; \
+	[ $$status -ne 0 ] && echo "$$output" | grep -q '^cell_makeup: cannot read build/tests/missing.odb'
+	output=$$(ODB=build/gbx_top/results/6_final.odb EDIT=build/tests/cell_makeup_stray_buffer.tcl $(CELL_MAKEUP) 2>&1); \
+	status=$$?; \
+	echo "$$output"; \
+	[ $$status -ne 0 ] && echo "$$output" | grep -q '^cell_makeup: stray_buffer: BUFx2_ASAP7_75t_R was named by no step'
 
 # flat timing of both levels from the sign-off runs' netlists and parasitics,
 # every mode at both corners; each session fails on a negative slack
@@ -142,7 +176,7 @@ ci:
 # at both levels, then the project's own checks. Every step runs, and the
 # target fails if any did.
 signoff:
-	$(MAKE) handoff
+	$(MAKE) handoff-layouts
 	failed=0; \
 	signoff run signoff/gbx_port.toml --out build/signoff/gbx_port || failed=1; \
 	signoff run signoff/gbx_top.toml --out build/signoff/gbx_top || failed=1; \
@@ -157,6 +191,11 @@ signoff:
 	$(MAKE) sim || failed=1; \
 	TOP_ODB=build/gbx_top/results/6_final.odb PORT_ODB=build/gbx_port/results/6_final.odb $(MAKE) check-floorplan || failed=1; \
 	$(MAKE) check-floorplan-fault || failed=1; \
+	$(MAKE) ir-offsets || failed=1; \
+	$(MAKE) cell-makeup || failed=1; \
+	$(MAKE) cell-makeup-fault || failed=1; \
+	$(MAKE) handoff || failed=1; \
+	$(MAKE) handoff-readback-fault || failed=1; \
 	exit $$failed
 
 clean:

@@ -340,6 +340,61 @@ if {[catch {open_block $top_odb} top]} {
     "[llength $covered] partition pins under a macro [lrange $covered 0 4]"
 
   check_keepouts $top top [setting $top_config MACRO_ROWS_HALO_X] [setting $top_config MACRO_ROWS_HALO_Y] $channels
+
+  # A sliver of core between a pool macro and the core edge, narrower than
+  # the pitch of the grid's M6 straps, holds no standard cell, since its
+  # rails would be fed only from their ends. A sliver spans the macro and
+  # its row halo.
+  set straps {}
+  set vdd [$top findNet VDD]
+  if {$vdd ne "NULL"} {
+    foreach swire [$vdd getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
+          lappend straps [$box yMin]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  set pitch 0
+  for {set i 1} {$i < [llength $straps]} {incr i} {
+    set step [expr {[lindex $straps $i] - [lindex $straps [expr {$i - 1}]]}]
+    if {$pitch == 0 || $step < $pitch} { set pitch $step }
+  }
+  set core [$top getCoreArea]
+  set halo [expr {round([setting $top_config MACRO_ROWS_HALO_X] * $dbu)}]
+  set partition [expr {[llength $ports] ? [[[lindex $ports 0] getMaster] getName] : ""}]
+  set slivers {}
+  foreach macro $blocks {
+    if {[[$macro getMaster] getName] eq $partition} continue
+    set box [$macro getBBox]
+    set low [expr {max([$core xMin], [$box xMin] - $halo)}]
+    set high [expr {min([$core xMax], [$box xMax] + $halo)}]
+    foreach {bottom top_edge} [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
+      if {$top_edge > $bottom && $top_edge - $bottom < $pitch} {
+        lappend slivers [odb::new_Rect $low $bottom $high $top_edge]
+      }
+    }
+    set bottom [expr {max([$core yMin], [$box yMin] - $halo)}]
+    set top_edge [expr {min([$core yMax], [$box yMax] + $halo)}]
+    foreach {low high} [list [$core xMin] [$box xMin] [$box xMax] [$core xMax]] {
+      if {$high > $low && $high - $low < $pitch} {
+        lappend slivers [odb::new_Rect $low $bottom $high $top_edge]
+      }
+    }
+  }
+  set crowded {}
+  foreach inst [$top getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    foreach sliver $slivers {
+      if {[overlaps [$inst getBBox] $sliver]} { lappend crowded [$inst getName]; break }
+    }
+  }
+  report [expr {$pitch > 0 && [llength $crowded] == 0}] "top slivers" \
+    [format "%d slivers beside the pool macros narrower than the %.2f um strap pitch hold %d standard cells %s" \
+      [llength $slivers] [microns $top $pitch] [llength $crowded] [lrange $crowded 0 4]]
+
   check_layers $top top $top_config M7
   check_slvt $top top
 

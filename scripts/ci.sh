@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# continuous integration: bench, coverage and mutants at both levels, the partition's
-# flow through placement without its repair, the top through its floorplan, early constraint
-# checks at both levels and the floorplan check with its bad inputs
 
 set -u
 cd "$(dirname "$0")/.."
@@ -61,10 +58,27 @@ mutants_pid=$!
 
 step flow-gbx_port flow_step build/ci/flow-gbx_port.log make port-synth port-floorplan port-dplace port-abstract PORT_ABSTRACT_STAGE=3_place
 step flow-gbx_top flow_step build/ci/flow-gbx_top.log make top-synth top-floorplan
-step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb
-step early-gbx_top signoff_step build/ci/early-gbx_top signoff/gbx_top.toml --early build/gbx_top/results/2_floorplan.odb
+
+# The top's early check needs its chains, which its global placement
+# stitches. That placement runs beside the partition's early check and the
+# floorplan checks (about two cores on average), and make knows its database
+# by the physical path.
+top_placed=build/gbx_top/results/3_3_place_gp.odb
+make "$(pwd -P)/$top_placed" > build/ci/flow-gbx_top-place.log 2>&1 &
+place_pid=$!
+
+step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb -j 4
 step floorplan-check env TOP_ODB=build/gbx_top/results/2_floorplan.odb TOP_UNSTITCHED=1 make check-floorplan
 step floorplan-check-fault env FAULT_TOP_ODB=build/gbx_top/results/2_floorplan.odb TOP_UNSTITCHED=1 make check-floorplan-fault
+
+place_result() {
+  wait "$place_pid"
+  local status=$?
+  grep -E 'ERROR|FLW-085|Elapsed time' build/ci/flow-gbx_top-place.log | tail -n 20
+  return $status
+}
+step flow-gbx_top-place place_result
+step early-gbx_top signoff_step build/ci/early-gbx_top signoff/gbx_top.toml --early "$top_placed"
 
 wait $mutants_pid
 mutants_result() {

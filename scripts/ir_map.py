@@ -9,13 +9,20 @@ inside it, from white (no drop) through yellow to red (the largest drop on
 the map); cells without nodes stay grey. The script prints the worst drop in
 mV and in percent of the supply, and fails on a missing or unreadable file,
 on a file without coordinate or voltage columns, or on one without rows.
+With --outside it also gives the worst drop outside a box, with --apart the
+worst of the instances that do not match a name pattern, and with --limit it
+fails when the worst drop, outside the box where one is given, is over it.
 """
+import argparse
 import csv
+import fnmatch
 import struct
 import sys
 import zlib
 
 import numpy as np
+
+BACKSLASH = "\\"
 
 
 def fail(message):
@@ -44,12 +51,34 @@ def write_png(path, image):
         png.write(chunk(b"IEND", b""))
 
 
+def where(instance, x, y):
+    return f"{instance.replace(BACKSLASH, '')} ({x:.2f}, {y:.2f})"
+
+
 def main():
-    if len(sys.argv) not in (5, 6):
-        fail("usage: ir_map.py VOLTAGE_CSV NET SUPPLY_V OUT.png [BIN_UM]")
-    csv_file, net, supply, png_file = sys.argv[1:5]
-    bin_um = float(sys.argv[5]) if len(sys.argv) == 6 else 2.0
-    supply = float(supply)
+    parser = argparse.ArgumentParser(prog="ir_map.py")
+    parser.add_argument("csv_file", metavar="VOLTAGE_CSV")
+    parser.add_argument("net", metavar="NET")
+    parser.add_argument("supply", metavar="SUPPLY_V", type=float)
+    parser.add_argument("png_file", metavar="OUT.png")
+    parser.add_argument("bin_um", metavar="BIN_UM", type=float, nargs="?", default=2.0)
+    parser.add_argument("--outside", metavar="X0,Y0,X1,Y1",
+                        help="also give the worst drop of the nodes outside this box, in um")
+    parser.add_argument("--limit", metavar="PCT", type=float,
+                        help="fail when the worst drop, outside the box where one is given, exceeds PCT")
+    parser.add_argument("--apart", metavar="PATTERN",
+                        help="also give the worst drop of the other instances, outside the box where one is given")
+    arguments = parser.parse_args()
+    csv_file, net, supply = arguments.csv_file, arguments.net, arguments.supply
+    png_file, bin_um = arguments.png_file, arguments.bin_um
+    box = None
+    if arguments.outside:
+        try:
+            box = [float(value) for value in arguments.outside.split(",")]
+        except ValueError:
+            box = []
+        if len(box) != 4 or box[0] >= box[2] or box[1] >= box[3]:
+            fail(f"--outside takes X0,Y0,X1,Y1 with X0 < X1 and Y0 < Y1, not {arguments.outside}")
     ground = net.upper() in ("VSS", "GND")
     try:
         with open(csv_file, newline="") as stream:
@@ -63,6 +92,7 @@ def main():
     x_name = column(header, "x")
     y_name = column(header, "y")
     v_name = column(header, "voltage")
+    i_name = column(header, "instance")
     try:
         x = np.array([float(row[x_name]) for row in rows])
         y = np.array([float(row[y_name]) for row in rows])
@@ -89,8 +119,31 @@ def main():
     scale = max(1, int(600 / max(columns, lines)))
     image = image.repeat(scale, axis=0).repeat(scale, axis=1)
     write_png(png_file, image)
+    at = int(drop.argmax())
     print(f"ir_map: {net} {len(rows)} nodes, worst drop {worst * 1000:.2f} mV "
-          f"({100.0 * worst / supply:.2f}% of {supply} V), map {png_file}")
+          f"({100.0 * worst / supply:.2f}% of {supply} V) at {where(rows[at][i_name], x[at], y[at])}, map {png_file}")
+    judged = worst
+    if box is not None:
+        outside = (x < box[0]) | (x > box[2]) | (y < box[1]) | (y > box[3])
+        if not outside.any():
+            fail(f"no node of {csv_file} lies outside {arguments.outside}")
+        at = int(np.where(outside, drop, -np.inf).argmax())
+        judged = float(drop[at])
+        print(f"ir_map: {net} outside ({box[0]:g}, {box[1]:g})-({box[2]:g}, {box[3]:g}), worst drop "
+              f"{judged * 1000:.2f} mV ({100.0 * judged / supply:.2f}%) at {where(rows[at][i_name], x[at], y[at])}, "
+              f"{int((~outside).sum())} nodes left out")
+    if arguments.apart:
+        others = np.array([not fnmatch.fnmatchcase(row[i_name].replace(BACKSLASH, ""), arguments.apart) for row in rows])
+        if box is not None:
+            others &= outside
+        if not others.any():
+            fail(f"every node of {csv_file} is on {arguments.apart}")
+        at = int(np.where(others, drop, -np.inf).argmax())
+        print(f"ir_map: {net} apart from {arguments.apart}, worst drop {drop[at] * 1000:.2f} mV "
+              f"({100.0 * drop[at] / supply:.2f}%) at {where(rows[at][i_name], x[at], y[at])}")
+    if arguments.limit is not None and 100.0 * judged / supply > arguments.limit:
+        print(f"ir_map: {net} {100.0 * judged / supply:.2f}% is over the limit of {arguments.limit:g}%")
+        sys.exit(1)
 
 
 main()

@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 IR_SPREAD_BUILD ?= $(IR_SPREAD_ROOT)/build/ir_spread
 IR_SPREAD_ODB ?= $(IR_SPREAD_ROOT)/build/gbx_top/results/6_final.odb
 IR_SPREAD_TOML ?= $(IR_SPREAD_ROOT)/signoff/gbx_top.toml
+IR_SPREAD_THREADS ?= 4
 IR_SPREAD_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  openroad -exit -no_splash -threads 4 $(IR_SPREAD_ROOT)/scripts/ir_spread.tcl
+  openroad -exit -no_splash -threads $(IR_SPREAD_THREADS) $(IR_SPREAD_ROOT)/scripts/ir_spread.tcl
 
 # The fault run keeps the abstract's three-point model (a tap step of 0),
 # which puts each copy's whole current into three columns of its straps and

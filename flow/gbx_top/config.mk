@@ -44,6 +44,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_LEVEL)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_LEVEL)/pins.tcl
 export TAPCELL_TCL = $(FLOW_LEVEL)/tapcell.tcl
+# regions for the interface units and the clk_port side of the configuration
+# and status, from the cut rows until detailed placement (regions.tcl)
+export POST_TAPCELL_TCL = $(FLOW_LEVEL)/regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LEVEL)/regions.tcl
 export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LEVEL)/pins_clear.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -70,6 +74,20 @@ export TOP_POOL_EDGE_DENSITY ?= 0
 # loads after global placement (place_global.tcl); off since run top-11's
 # trial, where it crowded the corridor under the pool macros
 export TOP_CENTRE_SHARED ?= 0
+# static control nets, each with a tree of its own before any other repair
+# (static_nets.tcl); the registers are named by pattern
+export TOP_STATIC_PORTS = test_mode test_scan_en rst_port_n rst_fab_n \
+  test_wrstn test_selectwir test_shiftwr test_capturewr test_updatewr
+export TOP_STATIC_REGISTERS = rst_core_n* u_interface*.rst_port_n* u_interface*.rst_unit_n* port_reset* u_reset_sync.* \
+  u_sync_port_reset.* u_cfg.u_sync_fab_reset.*
+export TOP_STATIC_WIRE_LENGTH ?= 100
+# slew and load margin of the placement's repairs, in percent
+export TOP_PLACE_SLEW_MARGIN ?= 20
+export SLEW_MARGIN = $(TOP_PLACE_SLEW_MARGIN)
+export CAP_MARGIN = $(TOP_PLACE_SLEW_MARGIN)
+# a cell further than this (um) from every pin it shares a net with after
+# legalization is sent back towards them
+export TOP_STRAY_DISTANCE ?= 50
 export PRE_RESIZE_TCL = $(FLOW_LEVEL)/place_resize_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair_pre.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/place_repair.tcl

@@ -31,6 +31,32 @@ attach_macro_clocks clk_port 0 BUFx4f_ASAP7_75t_L tree
 detailed_placement
 trim_register_root clk_port_core gbx_port clk_port $insertion 10
 
+# stray clock loads
+source $::env(FLOW_LEVEL)/clock_balance.tcl
+split_far_clock_loads 40
+
+# AHB port registers
+# The builder reaches them first, beside the clk_fab pin, and they came
+# 120 ps ahead of the other clk_fab registers in run top-11 (sign-off's
+# bound is 100 ps at SS).
+balance_port_group ahb_ports {ahb_*} clk_fab_core BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L 10
+
+# test clock
+# Capture and shift time every port against tck, so the top's own tck
+# registers and the registers behind both clock multiplexers are brought to
+# the copies' registers on tck. Run top-11 left u_test's registers 600 ps
+# ahead of them, and every lane input missed capture hold.
+set test_insertion [liberty_insertion_delay $::env(PORT_LIB_SLOW_FILE) tck]
+balance_test_clock tck gbx_port tck $test_insertion BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L 10
+detailed_placement
+
+# slew after the balance
+# The gates moved up the tree and the balance chains left a few enables and
+# clock-gate inputs over the limit (431.9 ps at u_pool.u_refill_gate's
+# enable on a trial of run top-11's placement).
+source $::env(FLOW_LEVEL)/static_nets.tcl
+repair_electrical "clock tree"
+
 # Repair here is functional only: with the scan enable free (run top-3) the
 # copies' scan inputs were held against tck's mean arrival at the top's raw
 # tck registers, 523 ps short of the copies' scan registers behind their

@@ -5,3 +5,7 @@ source $::env(FLOW_COMMON)/clock_tree.tcl
 # without their insertion delay; the post-tree hooks bring the top's
 # registers to the copies' registers.
 detach_macro_clocks fakeram7_*
+
+# The AHB registers stay near their pins, so that their own tree is short.
+source $::env(FLOW_LEVEL)/clock_balance.tcl
+gather_port_registers {ahb_*} 90

@@ -32,6 +32,13 @@ delay_register_root clk_port_core gbx_port clk_port $insertion BUFx4f_ASAP7_75t_
 trim_register_root clk_port_core gbx_port clk_port $insertion 10
 delay_gated_clocks clk_port_core [block_register_arrival gbx_port clk_port $insertion] \
   BUFx4f_ASAP7_75t_L 10
+
+# AHB port registers and the test clock, as after the tree (cts_post.tcl);
+# here their chains only grow
+source $::env(FLOW_LEVEL)/clock_balance.tcl
+balance_port_group ahb_ports {ahb_*} clk_fab_core BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L 10
+set test_insertion [liberty_insertion_delay $::env(PORT_LIB_SLOW_FILE) tck]
+balance_test_clock tck gbx_port tck $test_insertion BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L 10
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

@@ -16,6 +16,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 load_design 5_1_grt_balance.odb 5_1_grt_balance.sdc
 source $::env(FLOW_COMMON)/grt_pre.tcl
+source $::env(FLOW_LEVEL)/static_nets.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -34,9 +35,16 @@ report_checks -path_delay max -from [get_ports -filter "direction == input" fab*
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Every mode holds test_mode and test_scan_en by case analysis, and
+# repair_design passes over a net with a constant driver, so the ports are
+# freed for it. Legalization can throw a repeater into the rows below the
+# copies, about 120 um from its loads, so strays are sent back.
+free_static_ports
 repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN) -verbose
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
-detailed_placement
+legalize_near_nets
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 # Run top-8's setup repair took its worst slack from -484.8 to -230.6 ps
@@ -59,16 +67,19 @@ if { $::env(TOP_GRT_SETUP_MOVES) > 0 } {
 }
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -verbose
 global_route -start_incremental
-detailed_placement
+legalize_near_nets
 global_route -end_incremental -allow_congestion
 
 # Slew and load once more on the final wires: the setup repair's new buffers
 # and the rerouted nets left 60 pins over the limit in run top-11, up to
 # 783 ps at the east spill registers' data inputs.
 estimate_parasitics -global_routing
+free_static_ports
 repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN) -verbose
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
-detailed_placement
+legalize_near_nets
 global_route -end_incremental -allow_congestion
 check_legal_placement
 global_connect

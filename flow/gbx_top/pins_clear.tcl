@@ -12,9 +12,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set track 0.048
 set half_width 0.012
-# M5 spacing for a wire beside a strap's end is a track: in run top-5 the
-# pin lane3_tx_data[377], 0.024 um from the VSS strap, kept one marker
-set clearance 0.048
+# Each strap keeps the spacing that M5's table gives for its width (72 nm
+# for the 0.12 um straps). A track's clearance (48 nm) was too little: in
+# run top-11, 37 lane pins at 48 nm from the ends of the band's VSS straps
+# gave 37 M5 spacing markers, and in run top-5 one pin at 24 nm gave one.
+set m5 [[ord::get_db_tech] findLayer M5]
 set pin_pitch 0.096
 set band 2.0
 set die [$block getDieArea]
@@ -33,7 +35,9 @@ foreach net [$block getNets] {
       if { [$box isVia] || [[$box getTechLayer] getName] != "M5" } {
         continue
       }
-      set span [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box xMax]) / $dbu }]]
+      set clearance [expr { double([$m5 getSpacing [$box getDX]]) / $dbu }]
+      set span [list [expr { double([$box xMin]) / $dbu - $clearance }] \
+        [expr { double([$box xMax]) / $dbu + $clearance }]]
       if { [$box yMin] < $band * $dbu } {
         lappend straps(south) $span
       }
@@ -62,10 +66,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-proc pin_blocked { x straps half_width clearance } {
+proc pin_blocked { x straps half_width } {
   foreach strap $straps {
     lassign $strap lo hi
-    if { $x + $half_width + $clearance > $lo && $x - $half_width - $clearance < $hi } {
+    if { $x + $half_width > $lo + 1e-6 && $x - $half_width < $hi - 1e-6 } {
       return 1
     }
   }
@@ -88,14 +92,14 @@ foreach edge {south north} {
   set edge_pins $pins($edge)
   for { set i 0 } { $i < [llength $edge_pins] } { incr i } {
     lassign [lindex $edge_pins $i] name x
-    if { ![pin_blocked $x $straps($edge) $half_width $clearance] } {
+    if { ![pin_blocked $x $straps($edge) $half_width] } {
       continue
     }
     set found ""
     for { set k 1 } { $k <= 40 && $found == "" } { incr k } {
       foreach sign {-1 1} {
         set candidate [expr { $x + $sign * $k * $track }]
-        if { ![pin_blocked $candidate $straps($edge) $half_width $clearance]
+        if { ![pin_blocked $candidate $straps($edge) $half_width]
           && ![pin_crowded $candidate $name $edge_pins $pin_pitch] } {
           set found $candidate
           break

@@ -1,4 +1,8 @@
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_LEVEL)/static_nets.tcl
+
+# slew and load after the setup repair's buffers
+repair_electrical "timing repair"
 
 check_legal_placement
 global_connect

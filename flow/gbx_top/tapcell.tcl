@@ -28,6 +28,34 @@ foreach row [$block getRows] {
 }
 puts "removed $removed row segments beside the partitions"
 
+# rows that overlap a box lose the sites inside it, each split into a west
+# and an east part
+proc cut_rows_across {block low high bottom top} {
+  set split 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top} continue
+    if {[$box xMax] <= $low || [$box xMin] >= $high} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    odb::dbRow_destroy $row
+    set west_sites [expr {($low - $x) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$x + int(ceil(double($high - $x) / $site_width)) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+    }
+    incr split
+  }
+  return $split
+}
+
 # The band under the 256x256 pair holds no rows, to keep it for the buses
 # that cross the pool. Otherwise the placer pulls the logic that serves both
 # macros in under them, and global routing overflows where its nets turn up
@@ -41,29 +69,54 @@ set cut_low [expr {min([[lindex $pair 0] xMin], [[lindex $pair 1] xMin]) - $marg
 set cut_high [expr {max([[lindex $pair 0] xMax], [[lindex $pair 1] xMax]) + $margin}]
 set cut_bottom [expr {round(($port_y + $port_height) * $dbu)}]
 set cut_top [expr {min([[lindex $pair 0] yMin], [[lindex $pair 1] yMin])}]
-set split 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $cut_bottom || [$box yMax] > $cut_top} continue
-  if {[$box xMax] <= $cut_low || [$box xMin] >= $cut_high} continue
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  lassign [$row getOrigin] x y
-  odb::dbRow_destroy $row
-  set west_sites [expr {($cut_low - $x) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+puts "cut [cut_rows_across $block $cut_low $cut_high $cut_bottom $cut_top] rows under the pool"
+
+# The cut widens at the band's two lower corners, to keep the cells back
+# from the mouths where the spill and refill buses turn between the band and
+# the copies. In run top-11 the placement, tree and hold repairs packed the
+# rows there to 75 to 100% of their area after the global route's repair,
+# the global route left 61 congestion markers within 8 um of the east cut
+# edge and 12 um of the copies, and detailed routing ended with 3 shorts at
+# (331, 130) um among those cells. The rows go rather than a blockage over
+# them, which would hold their end caps.
+set corner_width [expr {round(8.0 * $dbu)}]
+set corner_top [expr {$cut_bottom + round(12.0 * $dbu)}]
+puts "cut [cut_rows_across $block [expr {$cut_low - $corner_width}] [expr {$cut_high + $corner_width}] \
+  $cut_bottom $corner_top] rows at the corners of the band"
+
+# A sliver of core between a pool macro and the core edge, narrower than
+# the strap pitch, holds no rows and no cells: the pool grid's 2 um halo
+# leaves the rails next to the macro without vias over its width, so they
+# would be fed only from their ends. In run top-11 the row above pool macro
+# 1 dropped 3.62% (VDD) and 2.75% (VSS) at clkbuf_macro_2_2 against 1.4%.
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set pitch [expr {round($strap_pitch * $dbu)}]
+set slivers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "gbx_port"} continue
+  set box [$inst getBBox]
+  set low [expr {max([$core xMin], [$box xMin] - $halo)}]
+  set high [expr {min([$core xMax], [$box xMax] + $halo)}]
+  foreach {bottom top} [list [$core yMin] [$box yMin] [$box yMax] [$core yMax]] {
+    if {$top - $bottom <= 0 || $top - $bottom >= $pitch} continue
+    odb::dbBlockage_create $block $low $bottom $high $top
+    cut_rows_across $block $low $high $bottom $top
+    puts [format "sliver of %.3f um beside %s blocked" [expr {($top - $bottom) / double($dbu)}] [$inst getName]]
+    incr slivers
   }
-  set east_x [expr {$x + int(ceil(double($cut_high - $x) / $site_width)) * $site_width}]
-  set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  set bottom [expr {max([$core yMin], [$box yMin] - $halo)}]
+  set top [expr {min([$core yMax], [$box yMax] + $halo)}]
+  foreach {low high} [list [$core xMin] [$box xMin] [$box xMax] [$core xMax]] {
+    if {$high - $low <= 0 || $high - $low >= $pitch} continue
+    odb::dbBlockage_create $block $low $bottom $high $top
+    cut_rows_across $block $low $high $bottom $top
+    puts [format "sliver of %.3f um beside %s blocked" [expr {($high - $low) / double($dbu)}] [$inst getName]]
+    incr slivers
   }
-  incr split
 }
-puts "cut $split rows under the pool"
+puts "$slivers slivers between the pool macros and the core edge"
 
 # With TOP_POOL_EDGE_DENSITY set (percent), partial placement blockages cap
 # the cell density in a 30 um column beside each side of the band, from the
