@@ -12,6 +12,7 @@ include scripts/sim.mk
 include scripts/ir_spread.mk
 include scripts/ir_offsets.mk
 include scripts/handoff.mk
+include scripts/refill_margin.mk
 
 # the top reads the partition's abstract
 $(TOP_RESULTS)/1_synth.odb: | $(PORT_BUILD)/abstract/gbx_port.lef
@@ -194,6 +195,8 @@ signoff:
 	$(MAKE) ir-offsets || failed=1; \
 	$(MAKE) cell-makeup || failed=1; \
 	$(MAKE) cell-makeup-fault || failed=1; \
+	$(MAKE) refill-margin || failed=1; \
+	$(MAKE) refill-margin-fault || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) handoff-readback-fault || failed=1; \
 	exit $$failed

@@ -62,9 +62,11 @@ step flow-gbx_top flow_step build/ci/flow-gbx_top.log make top-synth top-floorpl
 # The top's early check needs its chains, which its global placement
 # stitches. That placement runs beside the partition's early check and the
 # floorplan checks (about two cores on average), and make knows its database
-# by the physical path.
+# by the physical path. With the interface units the timing-driven
+# placement took 26 minutes of CI; the chains and the constraints that the
+# early check judges do not depend on it, so CI places without it.
 top_placed=build/gbx_top/results/3_3_place_gp.odb
-make "$(pwd -P)/$top_placed" > build/ci/flow-gbx_top-place.log 2>&1 &
+make "$(pwd -P)/$top_placed" GPL_TIMING_DRIVEN=0 > build/ci/flow-gbx_top-place.log 2>&1 &
 place_pid=$!
 
 step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb -j 4

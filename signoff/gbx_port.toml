@@ -122,10 +122,3 @@ load_ff = 10.0
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-# the bank margin bench of the top (signoff/gbx_top.toml), here with the top's RTL
-[[extra_bench]]
-top = "gbx_margin_tb"
-files = ["rtl/lib/gbx_pool_ram.sv", "rtl/gbx_ahb.sv", "rtl/gbx_cfg.sv", "rtl/gbx_pool.sv", "rtl/gbx_pool_mbist.sv", "rtl/gbx_pool_spill.sv", "rtl/gbx_sts.sv", "rtl/gbx_test.sv", "rtl/gbx_interface.sv", "rtl/gbx_top.sv", "tb/gbx_ref.sv", "tb/gbx_tb_tx_agent.sv", "tb/gbx_tb_rx_agent.sv", "tb/gbx_tb.sv", "tb/gbx_margin_tb.sv"]
-plusargs = ["+test=refill"]
-timescale = "1ns/1ps"

@@ -369,12 +369,3 @@ sources.VSS = [
   ["M9", 571.25, 119.0], ["M9", 571.25, 125.0], ["M9", 571.25, 131.0],
   ["M9", 571.25, 219.0], ["M9", 571.25, 225.0], ["M9", 571.25, 231.0],
 ]
-
-# The refill margin is measured at each copy's bank, which the design's bench
-# must not reach, so this bench wraps it with a monitor on the copies' own
-# signals and repeats the refill run.
-[[extra_bench]]
-top = "gbx_margin_tb"
-files = ["tb/gbx_ref.sv", "tb/gbx_tb_tx_agent.sv", "tb/gbx_tb_rx_agent.sv", "tb/gbx_tb.sv", "tb/gbx_margin_tb.sv"]
-plusargs = ["+test=refill"]
-timescale = "1ns/1ps"

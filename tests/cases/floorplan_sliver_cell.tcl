@@ -17,16 +17,21 @@ foreach inst [$block getInsts] {
 }
 if {$macro eq ""} { error "no pool macro in the database" }
 
-# the first buffer, set down on the core's top row over the macro's middle
+# the first buffer, set down on the core's top row over the macro's middle;
+# on a floorplan no cell is placed yet, so the buffer is placed here
+set moved ""
 foreach inst [$block getInsts] {
-  if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
     set box [$macro getBBox]
     set height [[$inst getMaster] getHeight]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMax] - $height}]
-    puts "moved [$inst getName] to [$inst getLocation]"
+    $inst setPlacementStatus PLACED
+    set moved [$inst getName]
+    puts "moved $moved to [$inst getLocation]"
     break
   }
 }
+if {$moved eq ""} { error "no buffer in the database" }
 
 file mkdir [file dirname $output]
 write_db $output
