@@ -238,3 +238,148 @@ The changes made for the findings above were reviewed again in the same way.
        side near the middle of the strip and the strip was replanned around
        them.
      - top floorplan check (macro orientation)
+
+Layout of the top
+=================
+
+The first layouts of the top showed a hazard of the plan itself, recorded
+here with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Paths between the copies and the top's shared units cross most of the
+       579 um strip in one cycle of 941.2 ps, with single wire segments of
+       140 to 265 ps. The flat timing of runs port-13 and top-11 read
+       -517.5 ps at SS on the pool's refill data into the copies' refill
+       landing registers, and the worst path of run top-11's sign-off run
+       was ``u_port3``'s status pulse into the status counters at the west
+       end. Run top-13 read -429.3 ps at its repair's global route, its
+       worst paths ``u_cfg.applied`` at the west end into ``u_port3``'s
+       configuration at the east end and the refill data into ``u_port0``.
+     - serious
+     - The per-copy interface stage of the specification, section
+       Interface stage. Every path between a copy and the pool, the applied
+       configuration or the status counters passes one register in a unit
+       placed above the copy. The ``clk_port`` registers of ``u_cfg`` and
+       ``u_sts`` move beside the pool, and the refill bus passes a side
+       register over the channel of each pair of copies.
+     - the testbench, the Murphi models, the next top run
+
+Review of the interface stage
+=============================
+
+The interface stage proposed for T1 was reviewed in the same way before its
+RTL was written, against the top's RTL, the copy's side of the pool protocol
+and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - With one refill data register at the pool and the queues above the
+       copies, a refill bit still runs from a macro's pin edge to the
+       farthest copy, up to 257 um (bit 256 to unit 0), and drives eight
+       queue flops. A register at the end recovers only the copy's input
+       budget, about 290 ps, so run top-12's worst path (bit 172 into
+       ``u_port3``, -440.1 ps) would still fail by about 150 ps.
+     - serious
+     - A side register for ports 0 and 1 and one for ports 2 and 3, placed
+       over the channels between copies 0 and 1 and between copies 2 and 3,
+       so that no hop is longer than about 190 um. The refill path gains one
+       cycle.
+     - the top's global route with the unit regions, setup on the refill
+       data into the side registers and the queues
+   * - I2
+     - Over the full width of copies 1 and 2, the regions of units 1 and 2
+       overlap the band under the pool pair. The unit registers of the
+       copy's pins under the band (303 and 384 scan flops) move beside it,
+       into the two columns whose density is capped at 20% and which held
+       every congestion marker of run top-11, and raise them to about 28 to
+       32%.
+     - serious
+     - The regions of units 1 and 2 stop short of the band and of its 30 um
+       side columns. The longer wires are on the copy side, which has the
+       copy's input budget of about 600 ps.
+     - the top floorplan check, the corner-window density report on the
+       new placement
+   * - I3
+     - With two places in the prefetch queue, each place's loop of 7 cycles
+       left one cycle of slack for a read at every turn of a port. Two more
+       registers in the loop, one of them I1's side register, bring a port's
+       refill rate to 0.222 against the 0.232 needed at 1x400G, and the port
+       underruns.
+     - serious
+     - Three places, which keep a read pending at every turn for loops of
+       up to 12 cycles. The loop as built is 8 cycles.
+     - ``+test=workload`` with four ports refilling at 1x400G (read
+       interval at most 4 cycles while pending, no underrun), Murphi
+       pipeline model (bounded read wait)
+   * - I4
+     - A refill answer decided in the last cycles of a breakout change's
+       drain reaches the copy's input register, which the flush does not
+       clear, after the flush has ended. The stale beat takes the next
+       segment's first refilled entry, and the copy's count of requests in
+       flight wraps, so no refill is requested again and the port stops
+       until ``rst_port_n``.
+     - serious
+     - The unit answers only while ``fab{p}_link_up`` is high, its count of
+       owed answers is zero while the link is down, and its queue and
+       counters are emptied at the clear at its pin and in its register, so
+       no answer is decided in the two clear cycles.
+     - ``+test=reconfig`` with a beat owed and held behind three other
+       ports' reads at the change, Murphi pipeline model (copy input
+       register not cleared by the drain, mutant answer-while-link-up)
+   * - I5
+     - The proposal took about 12 cycles of gain in the refill margin from
+       the prefetch. The queue is empty when each later beat lands, so only
+       the prefetched beats gain.
+     - serious
+     - The chain is recomputed in the specification, section Refill rate
+       and margin, and the open risk keeps its directed run.
+     - directed refill margin run with a fabric backlog, four ports
+       refilling and ``ready`` at its burstiness bound
+   * - I6
+     - A second reset register in the unit would bring ``fab_link_up`` low
+       only at the sixth rising edge after ``rst_port_n`` falls just before
+       an edge, the last edge the interface allows.
+     - minor
+     - The top's per-copy reset register moves into the unit, so the reset
+       chain keeps its length and the copy still leaves reset with its
+       applied configuration.
+     - ``+test=resets`` with the fall of ``rst_port_n`` swept across the
+       cycle
+   * - I7
+     - About 1,130 bits between the units and the copies become a few um
+       long, and hold on them was not costed, in func or in capture, where
+       both ends run on ``tck`` through different multiplexers.
+     - minor
+     - None in the RTL. Hold repair on these bits is reported and costed in
+       the unit regions at the next top run.
+     - the top's tree-step and global-route hold reports in func and
+       capture on the units and the copies' pool, configuration and status
+       pins
+   * - I8
+     - The proposal took ``pool_spill_ready`` as registered in the copy, so
+       it masked the copy's valid for two cycles, and it held a new
+       reservation back until the fabric had refilled the queue.
+     - minor
+     - The copy uses ``pool_spill_ready`` in its own cycle and counts a beat
+       as taken when the unit holds it. The unit's register is full while
+       the copy's valid still shows the taken beat, so no mask is needed. A
+       reservation can reach the pool 8 cycles after the clear, which is
+       safe because the pool grants only after the old segment has ended.
+     - Murphi models

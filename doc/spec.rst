@@ -31,19 +31,84 @@ four times. The top holds what the four ports share.
      - ``u_port0`` to ``u_port3``, one layout, orientation R0
      - receive path, transmit path with the staging bank of nine
        ``fakeregfile_128x64``, wrapper, bank MBIST, clock multiplexer,
-       port registers (24,000 cells planned)
+       port registers (46,431 cells, run port-13)
    * - ``gbx_top``
      - one
      - overflow pool of two ``fakeram7_256x256`` and one ``fakeram7_256x32``
        with its allocator, pool MBIST, AHB-Lite slave and register file,
        configuration and status crossings, counters, reset synchronizer and
        distribution, test controller, scan clock multiplexers
-       (18,000 cells planned)
+       (41,181 cells, run top-11)
 
-Cell counts are estimates until the first synthesis. The compaction window
-depth ``COMPACT_BLOCKS`` is the parameter that moves the partition's size
-most (6 planned, 4 to 7 accepted). Its default is set after the first
-synthesis.
+The block was planned at 24,000 cells for the partition and 18,000 for the
+top. Those figures were estimates, and the measured counts below replace
+them. The design was neither padded nor cut to reach the estimates. The
+partition was measured with the compaction window depth ``COMPACT_BLOCKS``
+at 6, its default, which is the parameter that moves the partition's size
+most (4 to 7 accepted). Macros, taps, fillers and decaps are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Cells
+     - ``gbx_port`` after synthesis, run port-13
+     - ``gbx_port`` final layout, run port-13
+     - ``gbx_top`` after synthesis, run top-11
+     - ``gbx_top`` final layout, run top-11
+   * - registers
+     - 11,369
+     - 11,369
+     - 4,190
+     - 4,190
+   * - clock gates
+     - 27
+     - 27
+     - 10
+     - 10
+   * - logic
+     - 18,523
+     - 18,523
+     - 16,960
+     - 16,961
+   * - tie cells
+     - 2
+     - 603
+     - 1
+     - 15
+   * - buffers from synthesis
+     - 2,534
+     - 16
+     - 1,230
+     - 16
+   * - repeaters
+     - 0
+     - 6,309
+     - 0
+     - 13,574
+   * - clock buffers
+     - 0
+     - 2,915
+     - 0
+     - 930
+   * - hold buffers
+     - 0
+     - 6,669
+     - 0
+     - 5,485
+   * - total
+     - 32,455
+     - 46,431
+     - 22,391
+     - 41,181
+
+Timing-driven placement removes nearly all buffers from synthesis.
+Repeaters are the buffers that placement and the repairs insert at ports,
+on long wires and for slew, load and setup. At the top, 8,537 of them buffer
+its ports. Clock buffers include the tree builder's dummy loads. Hold buffers
+are the kit's HB cells (6,528 in the partition, 1,541 in the top) and the
+buffers that hold repair inserts. The flow gives every tied input its own tie
+cell, 576 of them at the partition's bank macros.
 
 Data flow
 ---------
@@ -310,6 +375,17 @@ as a half beat. The data beat is 518 bits, matching ``pool_spill_data`` and
 needs no contiguous range and each entry is freed as soon as it has been
 read. A free map of 256 bits gives the lowest free entry for each write.
 
+Spilled beats reach the pool from the copies' interface units through one
+merged beat register on each side of the pair, ports 0 and 1 west and ports
+2 and 3 east. A refilled beat leaves the macros into the pool's refill data
+register and then into one of two side registers, one for ports 0 and 1 and
+one for ports 2 and 3, from which the interface units load it into their
+prefetch queues. The side registers are placed over the channels between
+copies 0 and 1 and between copies 2 and 3 (cells ``u_pool.refill_west*`` and
+``u_pool.refill_east*``), so no bit of the refill bus crosses more than about
+190 um in one cycle. Transmit buffering, section Interface stage, gives the
+timing.
+
 Transmit buffering
 ==================
 
@@ -460,7 +536,10 @@ bring beats Q+1 to S in by the following rules:
 1. The first extra credit is returned only when this packet alone occupies
    all Q entries of its sub-port's queue.
 2. Each further extra credit is returned only when the beat of the previous
-   one has arrived and the spill register is empty again.
+   one has arrived and the spill register is empty again. The spill register
+   empties in the cycle in which the interface unit's registered
+   ``pool_spill_ready`` reaches it, one cycle after the unit has loaded the
+   beat into its own beat register.
 3. No extra credit is returned after the packet's last beat has arrived, and
    P at most.
 4. A beat of that sub-port that arrives while its queue is full goes to the
@@ -472,9 +551,12 @@ the MTU leaves the fabric with no credit the bank cannot back. When such a
 packet ends, ``pool_spill_end`` frees the entries not written, and only the
 spilled beats are refilled.
 
-With the credit-to-beat latency at its bound of 16 cycles, spilled beats
-arrive about one every 19 cycles, and more slowly while the pool is busy with
-refill reads, so slower than a 100G source. The release then
+The partition sees its spilled beat taken only once the interface unit holds
+it, so every beat in flight has a register to go to, and the beat register
+of the unit is empty again long before the next extra credit's beat can
+arrive. With the credit-to-beat latency at its bound of 16 cycles, spilled
+beats arrive about one every 20 cycles, and more slowly while the pool is
+busy with refill reads, so slower than a 100G source. The release then
 comes later than the share needs, and the fabric holds the difference.
 
 Pool rules
@@ -491,15 +573,156 @@ Pool rules
    in order, and its credit is withheld. This pays back the extra credits.
    Entries freed after that return their credits without waiting for the
    refill.
-4. A port requests a refill read only for a beat that the merged spill
-   register has taken, and only while its refill register has room for every
-   read in flight. The port cannot see when the pool writes that beat, so the
-   allocator holds the read until the entry has been written.
+4. A port's interface unit requests a pool read only for a beat of that port
+   that the merger has taken, and only while its prefetch queue has a place
+   for every read in flight. The unit cannot see when the pool writes that
+   beat, so the allocator holds the read until the entry has been written.
+   The partition requests a refill only while its refill register has room
+   for every request not yet answered, and the unit answers it from the
+   queue.
 5. Fabric beats of any sub-port keep the bank's write port. A refilled beat
    waits in the refill register, which is as deep as the pool read pipeline.
-6. The spill registers of ports 0 and 1 are merged into one register west of
-   the pool, and those of ports 2 and 3 into one east of it. Refilled beats
-   leave on one bus for all ports with a valid bit for each port.
+6. The spill beats of ports 0 and 1 are merged into one register west of the
+   pool, and those of ports 2 and 3 into one east of it. The merger of a side
+   takes a beat from an interface unit by a registered take, only when its
+   own register is empty and no take is pending, so it moves at most one beat
+   in three cycles. Refilled beats leave through a side register for each
+   pair of ports, with a valid bit for each port.
+7. The interface unit passes the spill end on only once its beat register is
+   empty, so the end reaches the pool after the last beat has reached the
+   merger. The pool releases the entries not written, at a segment's end and
+   at ``pool_clear``, only once the merger holds no beat of that port and has
+   no take of it pending, so no beat is written into a freed entry.
+
+Interface stage
+---------------
+
+Every signal between a copy and the top's shared units (pool, applied
+configuration and status counters) passes one register in the copy's
+interface unit ``u_interface<p>`` (module ``gbx_interface``), placed in the
+strip directly above the copy. The units keep every path of the top to about
+half the strip or less in one cycle. The copy's pins and its protocol are
+unchanged, and the receive and transmit latency paths do not pass the unit.
+The unit runs on ``clk_port`` and resets with ``rst_core_n``. Its control
+registers use a local copy of ``rst_core_n``, one cycle later, which is safe
+because ``rst_core_n`` stays low for at least two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Register
+     - Loaded from
+     - Behaviour
+   * - ``rst_port_n`` to the copy
+     - ``rst_core_n`` and ``cfg_ready``
+     - every cycle. This is the top's per-copy reset register, moved into
+       the unit, so the reset chain keeps its length.
+   * - ``cfg_*`` to the copy, 68 bits
+     - applied configuration of ``u_cfg``
+     - every cycle, so the copy leaves reset with its applied values
+   * - status pulses, 8 bits
+     - the copy's ``sts_*``
+     - every cycle
+   * - ``rsv_req``, ``rsv_len``, ``clear`` to the pool
+     - ``pool_rsv_req``, ``pool_rsv_len``, ``pool_clear``
+     - every cycle
+   * - ``pool_rsv_gnt`` to the copy
+     - the pool's grant
+     - every cycle
+   * - spill beat, 518 bits and valid
+     - ``pool_spill_data``
+     - loaded when ``pool_spill_valid`` is high and the register is empty,
+       freed at the edge after the merger's take
+   * - ``pool_spill_ready`` to the copy
+     - the load
+     - high for one cycle after each load
+   * - ``spill_end`` to the pool
+     - ``pool_spill_end``
+     - held while the beat register is full, then one pulse
+   * - ``refill_req`` to the pool
+     - the prefetch
+     - one pulse a pool read
+   * - prefetch queue, three entries of 518 bits
+     - the side register of the pool
+     - written when the port's refill valid bit is high
+   * - ``pool_refill_valid`` and the entry select to the copy
+     - the answer
+     - one pulse an answer, ``pool_refill_data`` being the selected entry
+
+Four counters control the refill path: stored (beats of the port taken by
+the merger and not yet requested from the pool), reads in flight, queue
+occupancy, and owed (the copy's ``pool_refill_req`` pulses not yet answered).
+
+A spilled beat moves from the copy's spill register into the unit's beat
+register in one cycle, and the copy drops its valid on the registered ready.
+The merger chooses among the units' registers in cycle t, sets its take
+register for t+1, and loads the beat at the edge after t+1, when the unit
+frees its register. The unit counts each take in stored. It requests a pool
+read whenever stored is not zero and the queue's entries and reads in flight
+add up to fewer than three. The pool's answer is written into the queue at
+the edge after the side register shows it. The unit answers the copy while
+``fab_link_up`` is high, a beat is in the queue and an answer is owed or a
+request is at its pin, so a request is answered at the copy's pin one cycle
+later. The copy's first three refill requests of a segment therefore find
+their beats already in the queue, because the unit reads them as soon as the
+merger has taken them, long before the release.
+
+Each added register changes the pool protocol as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Path
+     - Cycles
+     - Effect
+   * - reservation request and grant
+     - +1 each
+     - The request is seen by the pool two cycles longer after a grant. The
+       pool grants only a port that holds no segment, and every copy output
+       passes the same single stage, so the request has fallen before the
+       segment can end.
+   * - spill, copy to merger
+     - +2
+     - The unit's register and the merger's take. Each side moves one beat
+       in three cycles at most, against two ports of one beat in about 20
+       cycles.
+   * - spill end
+     - +1 or more
+     - held behind the port's last beat
+   * - refill, copy request to answer
+     - 2 instead of 6
+     - while the queue holds a beat
+   * - refill, pool read to the copy's input register
+     - +3
+     - the side register, the queue write and the answer register
+   * - configuration, status, ``pool_clear``
+     - +1 each
+     - The copy's reset keeps its timing, and the counters count one cycle
+       later.
+
+Each place of the queue goes round a loop of 8 cycles. An answer decided in
+cycle a frees its place at the next edge, the next read is requested in a+1
+and is pending at the pool in a+3. Read at once, its beat is in the side
+register in a+7 and in the queue from a+8, when it can be answered again.
+Three places keep a read pending at each of the port's turns, one in four
+cycles with four ports reading, for loops of up to 12 cycles.
+
+A breakout change or port reset ends with ``pool_clear`` high for one cycle
+(X) at the copy's pin, while the copy's flush is still high. ``fab_link_up``
+is low from the first cycle of the flush to X and rises in X+1. On the clear
+at its pin the unit drops its spill beat and any end it holds. It empties
+the queue and zeroes stored and reads in flight at the edges after X and
+after X+1, which discards pool answers and merger takes that arrive in those
+two cycles. Owed is zero while ``fab_link_up`` is low. No answer is decided
+in X, because the link is down, or in X+1, because the queue is empty, so no
+refilled beat reaches the copy's input register, which the flush does not
+clear, after the flush has ended. The pool kills the port's deliveries in the
+cycle in which the clear reaches its input and in the next, at the refill
+data register and at the side register, and zeroes the port's pending reads.
+A beat that the merger took in X is still loaded and written into the
+segment, which is read out without delivery.
 
 Refill rate and margin
 ----------------------
@@ -545,48 +768,76 @@ the last pool beat, (S - 1) / r_out cycles.
    * - ``lane_tx_ready`` burst, egress ahead by 2 taken cycles
      - -2.7
      - -2.7
-   * - pool service, one read in four cycles, 4P
-     - -236
-     - -252
+   * - request path (claim count register, partition output register,
+       unit answer and pop, unit request register, pool pending)
+     - -5
+     - -5
+   * - pool service of the P - 3 beats not prefetched, first turn up to 3
+       cycles, then one read in four cycles, 4(P - 3)
+     - -224
+     - -240
    * - write port held by the other sub-port's burst
      - 0
      - -64
-   * - request path (partition output register, pool input)
-     - -2
-     - -2
-   * - read answer (address register, macro, refill data register,
-       partition input register)
-     - -4
-     - -4
+   * - read answer (address register, macro, refill data register, side
+       register, queue write, unit answer register, partition input
+       register)
+     - -7
+     - -7
    * - refill register, bank write, read of the refilled entry
      - -3
      - -3
-   * - left
-     - 5.3
-     - 14.9
+   * - write port held by the sub-port's own fabric beats over the last
+       refilled beat
+     - -7
+     - -3
+   * - left at the bank
+     - 4.3
+     - 18.0
+   * - egress read-ahead, each beat presented in a taken cycle of its own
+     - +4
+     - +2
+   * - left before an underrun
+     - 8.3
+     - 20.0
+
+The interface unit has read the segment's first three beats into its queue
+before the release, so the chain starts with the read of the fourth beat,
+which the first claim's answer sets off. The pool service line holds while
+the queue's loop is at most 12 cycles (section Interface stage). The request
+path starts at the claim count register, because the partition requests a
+refill only for an entry that the egress has claimed.
 
 The fabric's credit-to-beat latency is kept out of this chain. Entries freed
 after the segment's entries have been assigned owe their credits at once
 and are written by fabric beats out of order with the refill, so no fabric
 beat waits for the refill to finish. Charged to the chain, the latency
-(return register, 16 cycles, input register) would leave 5.3 - 18 = -12.7
+(return register, 16 cycles, input register) would leave 4.3 - 18 = -13.7
 cycles at 1x400G. It is charged to the bank instead: a freed entry is read
 again Q - 1 beats later, after 127 / 0.7353 = 173 cycles at 1x400G,
 63 / 0.3676 = 171 at 2x200G and 31 / 0.1838 = 169 at 4x100G, against 18.
 
-At 1x400G the sub-port's own fabric beats also use the write port. They come
-only against credits of entries freed beyond the segment, so they take at
-most the egress rate, 0.735 of the cycles, and up to seven in a row within the
-bound on ``ready``. When the release came late because the credit loop slowed
-the spilled beats, the fabric holds a backlog and spends each such credit at
-once. That leaves the refill 0.265 of the write cycles against the 0.25 it
-needs, with a refill register of four places to bridge the runs, and a run of
-seven writes over the last refilled beat alone would take the 5.3 cycles
-left. This margin is thin. Pacing the port's credits while it holds a segment
+The sub-port's own fabric beats also use the write port. They come only
+against credits of entries freed beyond the segment, so they take at most the
+egress rate, 0.735 of the cycles at 1x400G. When the release came late
+because the credit loop slowed the spilled beats, the fabric holds a backlog
+and spends each such credit at once, so the beats follow the egress's runs of
+taken cycles. Within the bound on ``ready`` a run of k taken cycles needs
+0.265 k <= 2, so a run holds the write port for up to seven cycles, and at
+the worst phase of ``ready`` it falls on the last refilled beat. That leaves
+the refill 0.265 of the write cycles against the 0.25 it needs, with a refill
+register of four places to bridge the runs. At 2x200G the sub-port takes
+every other calendar slot, and a run of its own beats is charged 3 cycles.
+The egress reads four beats ahead at 1x400G and two at 2x200G, and presents
+each in a taken cycle of its own, so the bank may be late by that many
+cycles before the lane side sees an underrun.
+
+This margin is thin. Pacing the port's credits while it holds a segment
 would widen it, but it delays the advertisement and starves same-rate
 packets of the other sub-port at 2x200G, so it was not adopted. The case
-stands as an open risk until a directed run with a fabric backlog and
-``ready`` at its burstiness bound shows its margin.
+stands as an open risk until a directed run with a fabric backlog, all four
+ports refilling and ``ready`` at its burstiness bound shows at least the
+margin left at the bank above.
 
 Breakout change
 ---------------
@@ -859,12 +1110,24 @@ set after the first synthesis.
      - the top's power grid, no cell rows
    * - strip
      - y 113 to 212, full width
-     - pool macros, allocator, spill and refill buses, fabric buses, AHB and
-       test logic
+     - interface units, pool macros, allocator, spill and refill buses,
+       fabric buses, AHB and test logic
 
 Four copies and three channels take 4 x 125 + 3 x 8 = 524 um, which leaves
 3 um at each end of a 530 um outline. The channel between copies 1 and 2
 lies at x 261 to 269, at the middle of the block.
+
+Each interface unit ``u_interface<p>`` is placed by region in the lower part
+of the strip directly above its copy, so that its registers face the copy's
+north pins. The regions of ``u_interface1`` and ``u_interface2`` stop short
+of the band under the pool pair and of the 30 um column beside each of its
+pin edges, where the cell density is capped, and these units reach the
+copy's pins under the band over a longer wire on the copy side. The
+``clk_port`` registers of ``u_cfg`` (applied configuration) and ``u_sts``
+(event registers, counters and snapshot) are placed in a region at the
+strip's centre beside the pool, so that every unit lies within about 230 um
+of the shared units. The pool's refill side registers stand over the
+channels between copies 0 and 1 and between copies 2 and 3.
 
 Pool macros
 -----------
@@ -887,13 +1150,15 @@ through the channel's mouth and a global route of the placement overflowed
 by 51,464. Facing out, it overflowed by 5,332, and with the band kept free of
 rows by 619, at the pair's two lower outer corners.
 
-The spill buses of ports 0 and 1 are merged west of the macros and those of
-ports 2 and 3 east of them. The refill bus leaves the pool both ways. These
+The spill buses of units 0 and 1 are merged west of the macros and those of
+units 2 and 3 east of them. The refill bus leaves the pool both ways to the
+side registers. These
 horizontal buses run on M2, M4 and M6 in the band below the macros and over
 them on M6. The fabric buses run straight down from the north pins to each
 partition on M5 and M7, and those of ports 1 and 2 pass over the macros,
-which block only M1 to M4. The AHB register file, the crossings and the test
-controller sit at the west end of the strip near their pins.
+which block only M1 to M4. The AHB register file, the ``clk_fab`` side of the
+crossings and the test controller sit at the west end of the strip near their
+pins.
 
 Partition
 ---------
@@ -957,19 +1222,45 @@ straps are the partition's power pins. The M5 straps stand 2.7 um apart, so
 that the short rows in the channels between the bank macros meet several
 straps of each net, and each macro carries its own M5 straps at 1.35 um.
 
-In the top, M8 horizontal straps lie over the partitions' M6 pin straps and
-connect to them through V6 and V7 via stacks. M9 vertical straps run at a
-pitch that divides 50 um (10 um planned), so that the strap pattern is the
-same under every bump. The strip's cells use M1, M2, M5 and M6 as in a
-partition.
+In the top, the strip's cells use M1, M2, M5 and M6 as in a partition, and
+the top's M6 straps continue the partitions' pin straps into the strip and
+the channels. The straps above M6 are listed below. Positions are strap
+centres, which is what the offset of add_pdn_stripe sets.
 
-VDD and VSS bumps alternate on the package's fixed 50 um array. The copies sit
-at a pitch of 133 um, which is not a multiple of 50 um, and each block copy
-in the chip sees the array at its own offset. The M9 pair pitch must be
-smaller than a bump's footprint, so that every bump covers straps of its own
-net at any offset. The top's IR runs feed the grid at the bump footprints on
-M9 over the whole block. About 40 to 55 bumps land on the block, half of each
-net.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 28
+
+   * - Layer
+     - Straps
+     - Where
+   * - M7
+     - 0.16 um, VSS at 5 um and VDD at 10 um in each 10 um of the frame
+     - strip and channels
+   * - M7
+     - three 0.416 um straps of each net in each 10 um, clear of the
+       reservation bands
+     - over each copy
+   * - M8
+     - 0.48 um, a pair over each pin pair of the partitions (widened away
+       from each other) and three evenly spaced pairs between them, 0.209 um
+       apart
+     - whole block
+   * - M9
+     - 1.4 um, VSS at 1.25 um and VDD at 3.75 um in each 5 um
+     - whole block
+
+M7 carries the V6 and V7 stacks between the copies' M6 pins and M8. Every M8
+strap is narrower than 0.5 um, so it needs only 40 nm of spacing, and each
+net holds 36% of M8. M9 pairs every 5 um divide the bump pitch, so the strap
+pattern is the same under every bump.
+
+VDD and VSS bumps alternate on the package's fixed 50 um array, and each copy
+of the block in the chip sees the array at its own offset. A bump feeds the
+M9 straps of its own net that lie wholly under its 16 um footprint, two or
+three at any offset. The top's IR runs feed the grid at those straps, three
+points each, with sources written by ``flow/gbx_top/bumps.tcl``. Between 44
+and 60 bumps land on the block, half of each net.
 
 IR drop
 -------
@@ -989,6 +1280,82 @@ sum        2.4%    16.8 mV
 
 Peak load is the workload run: all ports at 1x400G, full rate both ways,
 random payload, and jumbo packets from 100G sources keeping the pool busy.
+
+Sign-off's IR check sees a partition only through its abstract, which gives
+each M6 pin strap as three rectangles, the strap and a 32 nm stub at each
+end. The solver ties a node at the centre of each rectangle through 1 mOhm
+to one node that draws the copy's whole current. Each copy's current
+therefore enters the top's grid at 66 points of each net, at the west end,
+the middle and the east end of its 22 straps, and the copy's figure includes
+the M6 between those points and the nearest V6 stacks. The middles of
+u_port1 and u_port3 and the ends at x = 148.6, 438.9 and 576.0 um lie inside
+M7 reservation bands, where no stack can stand. In run top-11 the last M6
+segment before u_port3's middle points held 5.1 mV of its 17.3 mV on VDD at
+the nominal offset. The lane-buffer band below the copies draws 1.4 mW, so
+its drop is that of the grid beside the outer copies' end points. With each
+copy's current spread along its straps every 10 um (``make ir-spread``), the
+bump offset (4.5, 25) reads the copies at 1.06 to 1.48% on VSS and no band
+cell above the pool macros' 1.80%.
+
+The figures below are sign-off's IR check on run top-11's routed layout
+with its grid rebuilt by the current grid script, against run top-11's own
+grid, in percent at peak-load power. Top cells leaves out the copies and the
+rows over the pool pair, which the floorplan now keeps empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 24 26
+
+   * - Offset, um
+     - Rail
+     - Top cells
+     - Worst copy node
+     - Sign-off figure
+   * - 0, 0
+     - VDD
+     - 1.44 (was 1.73)
+     - 2.00 (2.48)
+     - 3.52 (3.62)
+   * - 0, 0
+     - VSS
+     - 1.51 (1.59)
+     - 2.13 (2.33)
+     - 2.68 (2.75)
+   * - 25, 25
+     - VDD
+     - 1.93 (2.37)
+     - 2.22 (2.62)
+     - 4.03 (4.23)
+   * - 25, 25
+     - VSS
+     - 3.10 (2.62)
+     - 3.28 (2.74)
+     - 3.28 (3.02)
+   * - 4.5, 25
+     - VDD
+     - 2.11 (2.48)
+     - 2.58 (3.00)
+     - 4.00 (4.19)
+   * - 4.5, 25
+     - VSS
+     - 2.80 (3.26)
+     - 2.91 (3.38)
+     - 2.98 (3.38)
+   * - 54.5, 25
+     - VDD
+     - 2.57 (2.93)
+     - 2.71 (3.08)
+     - 4.02 (4.17)
+   * - 54.5, 25
+     - VSS
+     - 2.31 (2.61)
+     - 2.77 (3.11)
+     - 2.97 (3.11)
+
+No offset meets the top's 1.4%. At (25, 25) the VSS figures rose at the
+west edge (u_port0 and the band at x = 5 um), because the westmost VSS M9
+and M7 straps now stand 0.7 and 0.2 um further from u_port0's west end
+points than in run top-11.
 
 Power estimates
 ---------------
@@ -1028,6 +1395,9 @@ Sizes and margins
    * - Figure
      - Value
      - Derived in
+   * - cells in the final layout, partition and top
+     - 46,431 and 41,181
+     - Design
    * - beats per cycle at 100G, 200G, 400G
      - 0.184, 0.368, 0.735
      - Rates

@@ -9,9 +9,11 @@ BUILD := ../build/model
 
 MODELS := tx_messages alloc_pipeline
 
-# each mutant sets one rule back to its first version and must fail with its error
+# each mutant sets one rule back to its first version, or drops it, and must
+# fail with its error
 MUTANTS := link-order grant-after-clear read-spill-register spill-overrun \
-           refill-room read-merge-register release-merge-register
+           end-behind-beat \
+           refill-room answer-link-up side-register-kill
 
 MODEL_link-order := tx_messages
 FLAG_link-order := LINK_UP_BEFORE_ADVERTISE
@@ -29,17 +31,21 @@ MODEL_spill-overrun := tx_messages
 FLAG_spill-overrun := EXTRA_CREDIT_AFTER_SPILL_WRITE
 ERROR_spill-overrun := spill register overwritten
 
+MODEL_end-behind-beat := tx_messages
+FLAG_end-behind-beat := END_BEHIND_BEAT
+ERROR_end-behind-beat := spill write outside the segment
+
 MODEL_refill-room := alloc_pipeline
 FLAG_refill-room := ROOM_COUNTS_READS
 ERROR_refill-room := refill register overflow
 
-MODEL_read-merge-register := alloc_pipeline
-FLAG_read-merge-register := READ_WRITTEN_ONLY
-ERROR_read-merge-register := refill read of an entry not written
+MODEL_answer-link-up := alloc_pipeline
+FLAG_answer-link-up := ANSWER_WHILE_LINK_UP
+ERROR_answer-link-up := refill data after the drain
 
-MODEL_release-merge-register := alloc_pipeline
-FLAG_release-merge-register := RELEASE_AFTER_MERGE
-ERROR_release-merge-register := refill request without a segment
+MODEL_side-register-kill := alloc_pipeline
+FLAG_side-register-kill := KILL_AT_SIDE_REGISTER
+ERROR_side-register-kill := refill data without a read
 
 .PHONY: all models mutants rumur clean
 .SECONDEXPANSION:

@@ -5,6 +5,7 @@ const
   MTU : 4;
   REGION : 2;
   READ_DEPTH : 2;
+  UNIT_PLACES : 2;
   RESETS : 1;
 
   CREDIT_GROUPS : 3;
@@ -16,6 +17,9 @@ const
   WITHDRAW_AT_LINK_DOWN : true;
   READ_WRITTEN_ONLY : true;
   EXTRA_CREDIT_AFTER_SPILL_WRITE : true;
+  END_BEHIND_BEAT : true;
+  PREFETCH_ROOM_COUNTS_READS : true;
+  CLEAR_EMPTIES_UNIT : true;
 
 type
   sub_t : 0..SUBPORTS-1;
@@ -85,6 +89,7 @@ type
     sub : sub_t;
     size : entry_t;
     ended : boolean;
+    end_sent : boolean;
     extra : entry_t;
     spilled : entry_t;
     written : entry_t;
@@ -132,6 +137,20 @@ var
     entry : array [0..READ_DEPTH-1] of refill_entry_t;
   end;
   inflight : 0..READ_DEPTH;
+
+  -- interface unit between the partition and the pool
+  unit : record
+    spill : record full : boolean; beat : beat_t; end;
+    end_held : boolean;
+    end_size : entry_t;
+    stored : entry_t;
+    inflight : 0..UNIT_PLACES;
+    queue : record
+      count : 0..UNIT_PLACES;
+      entry : array [0..UNIT_PLACES-1] of refill_entry_t;
+    end;
+    owed : 0..READ_DEPTH;
+  end;
 
   -- pool allocator, the region this partition may use
   pool : array [0..REGION-1] of record full : boolean; beat : beat_t; end;
@@ -247,8 +266,8 @@ procedure settle_segment();
 begin
   if segment.state = GRANTED
    & (segment.ended | segment.spilled = segment.size)
-   & segment.reads = segment.spilled
-   & (READ_WRITTEN_ONLY -> !spill.full) then
+   & segment.reads = segment.spilled & inflight = 0
+   & segment.end_sent then
     assert segment.extra = segment.spilled "extra credit left over at segment end";
     assert segment.assigned = segment.spilled "refill slot left over at segment end";
     clear_segment();
@@ -262,11 +281,27 @@ begin
   want[s] := 0;
   if segment.state != NONE & segment.sub = s & !segment.ended then
     segment.ended := true;
-    if segment.state = GRANTED & segment.spilled < segment.size then
-      send_control(RELEASE, segment.size - segment.spilled, 0);
-    end;
   end;
   settle_segment();
+end;
+
+-- interface unit
+
+procedure clear_unit();
+begin
+  undefine unit;
+  unit.spill.full := false;
+  unit.end_held := false;
+  unit.stored := 0;
+  unit.inflight := 0;
+  unit.queue.count := 0;
+  unit.owed := 0;
+end;
+
+function unit_idle() : boolean;
+begin
+  return !unit.spill.full & !unit.end_held & unit.stored = 0 & unit.inflight = 0
+         & unit.queue.count = 0 & unit.owed = 0;
 end;
 
 function releasable(s : sub_t) : boolean;
@@ -405,6 +440,7 @@ startstate "power-on"
   breakout := X2;
   undefine next_breakout;
   clear_port();
+  clear_unit();
   resets := RESETS;
   bring_up();
 end;
@@ -529,12 +565,28 @@ end;
 rule "partition requests a refill read"
   mode = UP & segment.state = GRANTED & segment.assigned > segment.reads
   & inflight + refill.count < READ_DEPTH
-  & (READ_WRITTEN_ONLY -> segment.reads < segment.written)
+  & segment.reads < segment.written
 ==>
 begin
   segment.reads := segment.reads + 1;
   inflight := inflight + 1;
-  send_control(READ, 0, segment.sub);
+  if unit.owed = READ_DEPTH then error "refill request beyond the partition's room"; end;
+  unit.owed := unit.owed + 1;
+  settle_segment();
+end;
+
+-- the spill end leaves the partition once its spill register is empty
+rule "partition sends the spill end"
+  mode = UP & segment.state = GRANTED & (segment.ended | segment.spilled = segment.size)
+  & !segment.end_sent & !spill.full
+==>
+begin
+  segment.end_sent := true;
+  if segment.spilled < segment.size then
+    if unit.end_held then error "second spill end held"; end;
+    unit.end_held := true;
+    unit.end_size := segment.size - segment.spilled;
+  end;
   settle_segment();
 end;
 
@@ -550,6 +602,7 @@ begin
     case GRANT:
       if segment.state != REQUESTED then error "grant without a request"; end;
       segment.state := GRANTED;
+      segment.end_sent := false;
       segment.extra := 0;
       segment.spilled := 0;
       segment.written := 0;
@@ -560,14 +613,70 @@ begin
         send_control(RELEASE, segment.size, 0);
         clear_segment();
       end;
-    case DATA:
-      if inflight = 0 then error "refill data without a read"; end;
-      inflight := inflight - 1;
-      refill.entry[refill.count].sub := m.sub;
-      refill.entry[refill.count].beat := m.beat;
-      refill.count := refill.count + 1;
     end;
   end;
+  if m.kind = DATA then
+    if unit.inflight = 0 then error "refill data without a read"; end;
+    if unit.queue.count = UNIT_PLACES then error "prefetch queue overflow"; end;
+    unit.inflight := unit.inflight - 1;
+    unit.queue.entry[unit.queue.count].sub := m.sub;
+    unit.queue.entry[unit.queue.count].beat := m.beat;
+    unit.queue.count := unit.queue.count + 1;
+  end;
+end;
+
+rule "unit takes the spill beat"
+  spill.full & !unit.spill.full
+==>
+begin
+  unit.spill.full := true;
+  unit.spill.beat := spill.beat;
+  undefine spill;
+  spill.full := false;
+  if !READ_WRITTEN_ONLY then unit.stored := unit.stored + 1; end;
+  if segment.state = GRANTED then
+    segment.written := segment.written + 1;
+    settle_segment();
+  end;
+end;
+
+rule "unit forwards the spill end"
+  unit.end_held & (END_BEHIND_BEAT -> !unit.spill.full)
+==>
+begin
+  send_control(RELEASE, unit.end_size, 0);
+  unit.end_held := false;
+  undefine unit.end_size;
+end;
+
+rule "unit requests a refill read"
+  unit.stored > 0
+  & (PREFETCH_ROOM_COUNTS_READS -> unit.queue.count + unit.inflight < UNIT_PLACES)
+  & (!PREFETCH_ROOM_COUNTS_READS -> unit.queue.count < UNIT_PLACES & unit.inflight < UNIT_PLACES)
+==>
+begin
+  unit.stored := unit.stored - 1;
+  unit.inflight := unit.inflight + 1;
+  send_control(READ, 0, 0);
+end;
+
+-- answers only while fab_link_up is high
+rule "unit answers a refill request"
+  mode = UP & unit.owed > 0 & unit.queue.count > 0
+==>
+begin
+  if inflight = 0 then error "refill data without a request"; end;
+  if refill.count = READ_DEPTH then error "refill register overflow"; end;
+  if segment.state != GRANTED then error "refill data without a segment"; end;
+  inflight := inflight - 1;
+  refill.entry[refill.count].sub := segment.sub;
+  refill.entry[refill.count].beat := unit.queue.entry[0].beat;
+  refill.count := refill.count + 1;
+  settle_segment();
+  for i := 0 to UNIT_PLACES-2 do unit.queue.entry[i] := unit.queue.entry[i+1]; end;
+  undefine unit.queue.entry[UNIT_PLACES-1];
+  unit.queue.count := unit.queue.count - 1;
+  unit.owed := unit.owed - 1;
 end;
 
 rule "refill register writes the bank"
@@ -601,21 +710,18 @@ begin
   end;
 end;
 
-rule "allocator takes the spill register"
-  spill.full
+rule "allocator takes the unit's beat"
+  unit.spill.full
 ==>
 begin
   if !pool_segment.live | pool_segment.wr >= pool_segment.size then error "spill write outside the segment"; end;
   if pool[pool_segment.wr].full then error "pool entry owned twice"; end;
   pool[pool_segment.wr].full := true;
-  pool[pool_segment.wr].beat := spill.beat;
+  pool[pool_segment.wr].beat := unit.spill.beat;
   pool_segment.wr := pool_segment.wr + 1;
-  undefine spill;
-  spill.full := false;
-  if segment.state = GRANTED then
-    segment.written := segment.written + 1;
-    settle_segment();
-  end;
+  undefine unit.spill;
+  unit.spill.full := false;
+  if READ_WRITTEN_ONLY then unit.stored := unit.stored + 1; end;
 end;
 
 rule "allocator takes a control message"
@@ -640,7 +746,7 @@ begin
   case RELEASE:
     if !pool_segment.live then error "release without a segment"; end;
     if pool_segment.size - m.size < pool_segment.wr then error "released entries already written"; end;
-    pool_segment.size := pool_segment.size - m.size;
+    pool_segment.size := pool_segment.wr;
     free_if_done();
   case WITHDRAW:
     pool_waiting := 0;
@@ -685,6 +791,7 @@ ruleset b : breakout_t do
       undefine refill;
       refill.count := 0;
       inflight := 0;
+      unit.owed := 0;
       for s : sub_t do want[s] := 0; end;
       send_control(WITHDRAW, 0, 0);
     end;
@@ -694,7 +801,7 @@ end;
 -- the interface bounds credit-to-beat latency, so after the wait the fabric
 -- has seen link_up low and every beat it sent has arrived
 rule "port ends the drain"
-  mode = DRAIN & !fabric_link & response.count = 0
+  mode = DRAIN & !fabric_link & response.count = 0 & unit.inflight = 0
   & forall i : 0..CREDIT_GROUPS-1 do i < credits.count -> credits.group[i].event != LINK_DOWN end
   & forall i : 0..CONTROL_DEPTH-1 do
       i < control.count -> control.msg[i].kind != READ & control.msg[i].kind != WITHDRAW
@@ -704,6 +811,7 @@ begin
   breakout := next_breakout;
   undefine next_breakout;
   clear_port();
+  if CLEAR_EMPTIES_UNIT then clear_unit(); end;
   send_control(POOL_CLEAR, 0, 0);
   bring_up();
 end;
@@ -746,7 +854,7 @@ invariant "refill register within its depth"
   inflight + refill.count <= READ_DEPTH;
 
 liveness "every packet leaves and the pool empties"
-  forall s : sub_t do sub_idle(s) end & !pool_segment.live & pool_waiting = 0;
+  forall s : sub_t do sub_idle(s) end & unit_idle() & !pool_segment.live & pool_waiting = 0;
 
 -- cases the run must reach
 cover "segment used whole"
@@ -766,6 +874,15 @@ cover "second sub-port waits for the segment"
 
 cover "refill register full"
   refill.count = READ_DEPTH;
+
+cover "prefetch queue full"
+  unit.queue.count = UNIT_PLACES;
+
+cover "end held behind the unit's beat"
+  unit.end_held & unit.spill.full;
+
+cover "prefetched beat waits for its request"
+  unit.queue.count > 0 & unit.owed = 0 & mode = UP;
 
 cover "reset with a live segment"
   mode = DRAIN & pool_segment.live;
