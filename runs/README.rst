@@ -324,3 +324,13 @@ before global and detailed routing.
      - 0 after the hold trim's route; sign-off DRC and LVS pass
      - 7,730
      - gbx_port_run13.rst
+   * - top-14
+     - ``gbx_top``
+     - tree step (stopped, RSZ-0060)
+     - -489.6 (before repair), placement met
+     - -691,427
+     - 6,636 endpoints
+     -
+     -
+     -
+     - gbx_top_run14.rst

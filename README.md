@@ -25,26 +25,27 @@ ps, hold +8.4 ps at worst) and every other check, and ended SIGNOFF FAIL
 only because run port-12's pending row for slack no longer matched any
 miss; with the row removed the whole run, repeated on the same layout,
 ended **SIGNOFF PASS gbx_port** (28 checks passed).
-The top is run top-11 (runs/gbx_top_run11.rst, flow of commit c8286c1,
-signed off with the constraints of commit 74dea61, and its crossings,
-levels, LVS and routing run again with the sign-off configuration of
-commit aa9d441): routed with 45 router markers left, finished to GDS, and its
-whole sign-off run in every mode at SS, TT and FF ended **SIGNOFF FAIL
-gbx_top**. 21 checks pass, DRC, equivalence, the gate-level bench and the
-mutants among them. Routing and LVS fail on the router's markers (3 shorts
-in one spot of the strip, 37 spacing markers at lane pins). Setup (-254.9 ps
-at SS), capture-mode hold, clocks, slew and IR drop (3.62%) are open, each
-in signoff/pending with its figure and believed cause. Run top-12
-(runs/gbx_top_run12.rst) held the copies' pins to the library's transition
-limit, which the top's constraints now do in every mode, and showed at
-global route that the buses between the pool and the copies detour through
-the crowded rows above the copies. Run top-13 (runs/gbx_top_run13.rst)
-capped the cell density beside the pool's pin edges: the first global
-route's overflow fell from 250 to 15, but setup did not follow (-429.3 ps
-before repair), its worst paths the shared configuration and the refill
-data crossing most of the strip in one cycle. Figures that name runs port-11,
-port-12 and top-5 to top-10 come from those runs, whose layouts are not in
-the cache any more.
+The top's layout of record is still run top-11 (runs/gbx_top_run11.rst,
+flow of commit c8286c1, signed off with the constraints of commit 74dea61):
+routed with 45 router markers left, finished to GDS, and its whole
+sign-off run in every mode at SS, TT and FF ended **SIGNOFF FAIL gbx_top**
+with 21 checks passing; setup (-254.9 ps at SS), capture-mode hold,
+clocks, slew, IR drop (3.62%), routing and LVS are open in
+signoff/pending. Runs top-12 and top-13 showed that placement settings do
+not mend the paths that cross most of the strip in one cycle, so the top
+now has a per-copy interface unit (`gbx_interface`, commit dd339e2) that
+registers every path between a copy and the pool, configuration and
+status, placed by region directly above its copy, with the pool's refill
+data passing a side register over the channels between copies; the copy
+is unchanged, and both benches, coverage and the mutants pass on it. Run
+top-14 (runs/gbx_top_run14.rst), the first layout with it, met setup at
+placement with no slew miss, but its tree step read -489.6 ps and 6,636
+hold endpoints on the now very short paths between the copies and the
+units, decided by the two ends' clocks, and its hold repair stopped
+(RSZ-0060); it has no route. Figures that name runs port-11, port-12 and
+top-5 to top-10 come from those runs, whose layouts are not in the cache
+any more. README figures below are from the commits they name; this
+README is at the commit that follows 64ad7e5.
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
@@ -67,7 +68,7 @@ estimates.
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-7 |
 | Placed timing at SS, scan flops and clock gates in | within 5% of the period (-47 ps) | partition -1.16 ps (`clk_port`, ideal clocks); top -1.8 ps (ideal clocks at the top, the copies' views with their insertion delay) | runs port-3 (runs/gbx_port_place.rst) and top-11 (runs/gbx_top_run11.rst) |
 | Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 46,431 standard cells in the final layout, 6,528 of them hold buffers (`COMPACT_BLOCKS` = 6); sign-off size check passes | run port-13, sign-off run port-13 |
-| Top's own size | 18,000 planned, ceiling 36,000 | 22,391 after synthesis (sign-off's size check passes on it); 41,181 standard cells in the final layout, 1,541 of them the kit's hold buffers: over the ceiling (run top-10: 37,075) | run top-11, sign-off run top-11 |
+| Top's own size | 18,000 planned, ceiling 36,000 | 22,391 after synthesis (sign-off's size check passes on it); 41,181 standard cells in the final layout, 1,541 of them the kit's hold buffers: over the ceiling (run top-10: 37,075); with the interface units 37,271 after synthesis and 59,937 placed (run top-14) | run top-11, sign-off run top-11, run top-14 |
 | Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 70% routed (macros included) | run port-7 |
 | Partition routing | no violation | 0 router markers after the ECO's hold round and its trim; sign-off routing, DRC and LVS pass | run port-13, runs/gbx_port_run13.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (DRC, LVS, IR drop, electrical, clocks, slack, equivalence, gate-level bench and mutants among them); the first whole run had failed only on a stale pending row of slack, since removed | sign-off run port-13 (repeated), runs/gbx_port_run13.rst |
@@ -80,7 +81,7 @@ estimates.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and LVS fail on the router's markers, crossings on one chain end (the configuration is mended and `--only crossings` passes on the same layout), levels on a stale pending row (removed; the check itself passes); slack, clocks, electrical and IR drop open | sign-off run top-11 |
 | Top static IR drop, copies in place | at most 1.4% | 3.62% VDD, 2.75% VSS (estimates), at a clock buffer in the row between pool macro 1 and the north edge, maps runs/gbx_top_ir_vdd.png, runs/gbx_top_ir_vss.png; run top-10: 2.25% and 2.39% in the same row; run top-7 with each copy's load spread along its pin straps (`make ir-spread`): the copies 0.83 to 1.06% and 0.76 to 0.94% | sign-off run top-11; run top-7, runs/gbx_top_run7.rst |
 | Whole block power at the peak-load workload | | 518.5 mW (estimate); the partition alone 115.9 mW | sign-off runs top-11 and port-13 |
-| Constraints, both levels | signoff's early checks | partition: all pass; top: all pass but the chain-end bounds on the unstitched floorplan | `make early`, CI |
+| Constraints, both levels | signoff's early checks | both pass, the top's on its first global placement with the chains stitched | `make early`, CI of commit e57253e's parent |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
 | SLVT share | at most 35% of cells | 8.5% partition, 7.3% top (final netlists) | runs port-13 and top-11, `make check-floorplan` |
 
@@ -90,7 +91,9 @@ The RTL is frozen at commit 8c1d5a7. After it, an RTL change needs a reason
 from a report, a review or a failing test, and coverage runs in CI. The
 outline at freeze is a partition die of 137.106 by 118.8 um (50.1%
 utilization at synthesis, counted with the macros) and a top die of 579.474
-by 241.38 um.
+by 241.38 um. The interface stage (commit dd339e2) is an RTL change after
+freeze, with run top-13's record and the review of the strip-crossing paths
+(doc/design_review.rst) as its reason; the partition's RTL is unchanged.
 
 ## Closed and open
 
@@ -118,26 +121,34 @@ grid, power, gate-level bench, mutants and level check.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top, run top-11: setup -254.9 ps at SS (the copies' status outputs into
-  the counters, the pool's refill data into the copies), capture-mode
-  hold (-562.4 ps, the port budgets referred to a raw tck register ahead
-  of the copies' capture registers), 2,009 pins over the slew limit
-  (the copies' input pins, now held to it, among them), clocks (clk_fab
-  port skew 122.8 ps against 100, tck in shift 548.6 ps against 500, 12
-  clock pins over 60 ps of slew), static IR drop 3.62% and 2.75% against
-  1.4% (estimates) in the row between pool macro 1 and the north edge,
-  45 router markers with 3 shorts (routing and LVS), and 41,181 cells
-  against the ceiling of 36,000. Flat timing fails on the same paths
-  (-517.5 ps at SS). Run top-12 showed that buffering the copies' inputs
-  alone does not help while the buses detour through the rows above the
-  copies, and run top-13 showed that with that congestion gone the wires
-  that cross most of the strip in one cycle (the shared configuration into
-  u_port3, the refill data into the outer copies) remain; a register stage
-  near each copy would be an RTL change with run top-13 as its report.
-- The refill margin at 1x400G under a fabric backlog: the bench's refill
-  run passes with no underrun, but a probe inside the design read a bank
-  margin down to 1 cycle, below the 5.3 cycles derived in the
-  specification, section Refill rate and margin.
+- Top, run top-11 (layout of record): setup -254.9 ps at SS, capture-mode
+  hold -562.4 ps, 2,009 pins over the slew limit, clocks, static IR drop
+  3.62% and 2.75% against 1.4% (estimates), 45 router markers with 3
+  shorts (routing and LVS), flat timing (-517.5 ps at SS).
+- Top, run top-14 (interface units): stopped in the tree step's hold
+  repair; the clocks of the copies' registers and the units' registers
+  must be balanced at every corner before the run can go on to its global
+  route, route, the routed ECO (`make top-eco`, written and run through its
+  repair sessions on run top-11, its route not yet finished) and sign-off.
+- Static IR drop: sign-off's IR check misses 1.4% at every one of 14
+  offsets of the bump array on run top-11 (`make ir-offsets`,
+  runs/gbx_top_ir_offsets.rst); the grid's strap centres are mended and M8
+  made denser, which helps the nominal offset and hurts VSS at (25, 25);
+  sign-off feeds each copy's current at three points a pin strap.
+- The refill margin: the cause is found and the specification's chain
+  corrected (4.3 cycles at the bank, 8.3 before an underrun at 1x400G);
+  `make refill-margin` measures 12 cycles on the interface stage; its
+  monitor still asserts the old 5.3, and five of the eight counterexample
+  cases of the pool run do not yet fail on their rule patches.
+- The top's cell count: 59,937 placed cells in run top-14 against the
+  36,000 ceiling; the specification carries the measured makeup of runs
+  port-13 and top-11 (`make cell-makeup`).
+- Hand-off: `make handoff` builds the views and reads them back against
+  sign-off; on run top-11 func and mbist agree exactly, shift and capture
+  setup read 8 ps better than sign-off (over its 3 ps tolerance), so the
+  target fails.
+- CI's top placement for the early check runs without timing drive, since
+  with it CI took about 50 minutes.
 
 ## Building and testing
 
@@ -149,11 +160,16 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition's flow through global placement and its abstract, the top through its floorplan, early constraint checks at both levels, the floorplan check and its bad inputs; prints `ci: N passed, N failed` |
+| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition's flow through global placement and its abstract, the top through its floorplan and its first global placement (chains stitched), early constraint checks at both levels, the floorplan check and its bad inputs; prints `ci: N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
 | `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in two rounds on its extracted parasitics, one mode and corner a session, then in a hold round lists the hold misses of every mode at SS, TT and FF and mends them at SS where setup allows (`ECO_HOLD_FIX=0` leaves it out), and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial) |
+| `make top-eco` | the routed top's ECO: one repair session a mode and corner on the extracted parasitics, the touched nets routed, a hold round and trim, the clock tree held (`TOP_ECO=0` finishes from the first route) |
+| `make ir-offsets` | sign-off's IR check of the top at shifted offsets of the bump array |
+| `make cell-makeup`, `make cell-makeup-fault` | cells of each level by kind at synthesis and in the final layout |
+| `make refill-margin`, `make refill-margin-fault` | the refill run with a monitor of each copy's bank margin; the fault target must see it fail on two delayed-refill patches |
+| `make handoff` | the hand-off views in `build/handoff`, read back in a fresh session against sign-off's worst slack per mode |
 | `make` | both levels to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan`, `make check-floorplan-fault` | the floorplan, scan and SLVT targets on the placed (or, with `TOP_ODB` and `PORT_ODB`, the final) databases; the fault target must see each bad input in tests/cases fail on its own item |
