@@ -81,7 +81,7 @@ estimates.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and LVS fail on the router's markers, crossings on one chain end (the configuration is mended and `--only crossings` passes on the same layout), levels on a stale pending row (removed; the check itself passes); slack, clocks, electrical and IR drop open | sign-off run top-11 |
 | Top static IR drop, copies in place | at most 1.4% | 3.62% VDD, 2.75% VSS (estimates), at a clock buffer in the row between pool macro 1 and the north edge, maps runs/gbx_top_ir_vdd.png, runs/gbx_top_ir_vss.png; run top-10: 2.25% and 2.39% in the same row; run top-7 with each copy's load spread along its pin straps (`make ir-spread`): the copies 0.83 to 1.06% and 0.76 to 0.94% | sign-off run top-11; run top-7, runs/gbx_top_run7.rst |
 | Whole block power at the peak-load workload | | 518.5 mW (estimate); the partition alone 115.9 mW | sign-off runs top-11 and port-13 |
-| Constraints, both levels | signoff's early checks | both pass, the top's on its first global placement with the chains stitched | `make early`, CI of commit e57253e's parent |
+| Constraints, both levels | signoff's early checks | both pass, the top's on its first global placement with the chains stitched | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
 | SLVT share | at most 35% of cells | 8.5% partition, 7.3% top (final netlists) | runs port-13 and top-11, `make check-floorplan` |
 
