@@ -101,5 +101,9 @@ before repair, and repair one corner a session.
      - 495 buffers
      - 6,636 (stopped, RSZ-0060)
 
+The placed layout is runs/gbx_top_run14_placed.png: the units (blue) in
+the rows above their copies, units 1 and 2 clear of the pool pair's pin
+columns, and the band under the pair empty.
+
 Not run: global route, detailed route, ECO, sign-off, flat timing and IR
 drop on this layout.
