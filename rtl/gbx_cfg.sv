@@ -27,6 +27,7 @@ module gbx_cfg (
   logic [WIDTH-1:0] live_fixed;
   logic [WIDTH-1:0] copy;
   logic             request;
+  logic [2:0]       settle;
   logic             ack_fab;
   logic             auto_fab;
   logic             start;
@@ -43,17 +44,26 @@ module gbx_cfg (
 
   assign live = {breakout, mkr_period_400, mkr_period_200, mkr_period_100, mtu, jitter};
 
-  // clk_fab side: copy held while the request is up
-  assign busy = request | ack_fab;
+  // clk_fab side: copy held while the request is up. rst_fab_n can cut a
+  // request short after clk_port has seen it, so the next copy waits 7 cycles
+  // after the release, by which time clk_port has taken it and its
+  // acknowledge has come and gone. CTRL shows the wait as a copy in progress.
+  assign busy = request | ack_fab | (settle != 3'd7);
   assign start = ~busy & (apply | auto_fab);
 
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       request <= 1'b0;
-    end else if (start) begin
-      request <= 1'b1;
-    end else if (ack_fab) begin
-      request <= 1'b0;
+      settle <= 3'd0;
+    end else begin
+      if (settle != 3'd7) begin
+        settle <= settle + 3'd1;
+      end
+      if (start) begin
+        request <= 1'b1;
+      end else if (ack_fab) begin
+        request <= 1'b0;
+      end
     end
   end
 
@@ -104,17 +114,24 @@ module gbx_cfg (
     .sync_out(fab_reset_clk)
   );
 
+  // the acknowledge holds through rst_n instead of clearing. Cleared under a
+  // request already taken, it would take the copy again at the release while
+  // the clk_fab side loads the next one.
   assign take = request_clk & ~ack;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      ack <= request_clk;
+    end
+  end
 
   // the first copy after reset releases the ports. While the register file
   // is itself in reset, its contents are the reset values already applied.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
       init_pending <= 1'b1;
       auto_request <= 1'b0;
     end else begin
-      ack <= request_clk;
       if (take || fab_reset_clk) begin
         init_pending <= 1'b0;
       end

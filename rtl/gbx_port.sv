@@ -105,6 +105,7 @@ module gbx_port #(
 
   // transmit path
   logic         link_up;
+  logic         link_next;
   logic         mbist_active;
   logic         mbist_write;
   logic [6:0]   mbist_write_addr;
@@ -140,6 +141,7 @@ module gbx_port #(
     .lane_tx_marker_num(lane_tx_marker_num),
     .lane_tx_ready     (lane_tx_ready),
     .link_up           (link_up),
+    .link_next         (link_next),
     .pool_rsv_req      (pool_rsv_req),
     .pool_rsv_len      (pool_rsv_len),
     .pool_rsv_gnt      (pool_rsv_gnt),
@@ -176,6 +178,7 @@ module gbx_port #(
     .test_scan_en (test_scan_en),
     .cfg_breakout (breakout),
     .link_up      (link_up),
+    .link_next    (link_next),
     .lane_rx_data (lane_rx_data),
     .lane_rx_valid(lane_rx_valid),
     .lane_rx_sub  (lane_rx_sub),

@@ -3,7 +3,7 @@ module gbx_rx_output (
   input  logic         rst_n,
   input  logic         test_scan_en,
   input  logic         wbr_hold_out,
-  input  logic         link_up,
+  input  logic         link_next,
   input  logic [513:0] beat_data,
   input  logic [1:0]   beat_valid,
   input  logic [1:0]   beat_sub,
@@ -27,7 +27,9 @@ module gbx_rx_output (
   logic         data_clk;
   logic [513:0] data_n;
 
-  assign send = beat_valid[0] & link_up;
+  // Gated with the value that fab_link_up loads at this edge, so that no beat
+  // is presented in the first cycle with the link down.
+  assign send = beat_valid[0] & link_next;
 
   gbx_clock_gate u_data_gate (
     .clk        (clk),

@@ -24,6 +24,12 @@ module gbx_rx_window #(
 
   localparam int SLOTS = COMPACT_BLOCKS;
 
+  // Four or five slots lose blocks at line rate with credits available, and
+  // ranks and sub-port counts are three bits wide.
+  if (COMPACT_BLOCKS < 6 || COMPACT_BLOCKS > 7) begin : g_size
+    $fatal(1, "COMPACT_BLOCKS is %0d, only 6 and 7 are supported", COMPACT_BLOCKS);
+  end
+
   // slot state
   logic [SLOTS-1:0]            slot_valid;
   logic [SLOTS-1:0][1:0]       slot_sub;
@@ -60,34 +66,38 @@ module gbx_rx_window #(
     end
   end
 
-  // Ready beats, each ranked at the block that completed it. A second block
-  // behind a terminate is not masked, because the terminate is ready and
-  // older, so it always wins first and leaves alone.
+  // Complete beats, each ranked at the block that completed it. A second
+  // block behind a terminate is not masked, because the terminate is
+  // complete and older, so it always wins first and leaves alone. A first
+  // block that has timed out takes the port only while no beat is complete,
+  // so it waits for its partner rather than delay complete beats. It needs
+  // no check that it is alone, because a sub-port that holds two blocks
+  // always has a complete beat.
   logic [SLOTS-1:0] first;
   logic [SLOTS-1:0] second;
-  logic [SLOTS-1:0] alone;
   logic [SLOTS-1:0] pair;
-  logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] complete;
+  logic [SLOTS-1:0] timed_out;
+  logic             complete_any;
   logic [SLOTS-1:0] win;
+  logic [SLOTS-1:0] win_lone;
 
   always_comb begin
-    first  = slot_valid & slot_first;
-    second = slot_valid & slot_second;
+    first        = slot_valid & slot_first;
+    second       = slot_valid & slot_second;
+    complete     = second | (first & slot_terminate);
+    complete_any = |complete;
     for (int i = 0; i < SLOTS; i++) begin
-      alone[i] = 1'b1;
-      for (int j = 0; j < SLOTS; j++) begin
-        if (j != i) begin
-          alone[i] = alone[i] & ~(same[i][j] & slot_valid[j]);
-        end
-      end
-      pair[i]  = second[i] & ~slot_start[i];
-      ready[i] = second[i] | (first[i] & (slot_terminate[i] | (slot_wait[i][1] & alone[i])));
+      pair[i]      = second[i] & ~slot_start[i];
+      timed_out[i] = first[i] & slot_wait[i][1];
     end
     for (int i = 0; i < SLOTS; i++) begin
-      win[i] = ready[i];
+      win[i]      = complete[i];
+      win_lone[i] = timed_out[i] & ~complete_any;
       for (int j = 0; j < SLOTS; j++) begin
         if (j != i) begin
-          win[i] = win[i] & ~(ready[j] & older[j][i]);
+          win[i]      = win[i] & ~(complete[j] & older[j][i]);
+          win_lone[i] = win_lone[i] & ~(timed_out[j] & older[j][i]);
         end
       end
     end
@@ -108,10 +118,10 @@ module gbx_rx_window #(
         winner_sub[i] = winner_sub[i] | (win[w] & same[w][i]);
       end
     end
-    select0   = first & winner_sub;
+    select0   = (first & winner_sub) | win_lone;
     select1   = win & pair;
     full_beat = |select1;
-    take      = credit_ok & (|ready);
+    take      = credit_ok & (complete_any | (|timed_out));
     leave     = {SLOTS{take}} & (select0 | select1);
     for (int s = 0; s < 4; s++) begin
       leave_sub[s] = 1'b0;

@@ -20,6 +20,7 @@ module gbx_sts (
   logic [191:0]          count_group;
   logic [1:0]            snapshot_group;
   logic                  request;
+  logic [3:0]            settle;
   logic                  ack_clk;
   logic                  load;
   logic                  snapshot_clk;
@@ -60,18 +61,26 @@ module gbx_sts (
     end
   end
 
-  // copy one port's counters per handshake
-  assign load = ~request & ~ack_clk;
+  // copy one port's counters per handshake. rst_n can cut a request short
+  // after clk_fab has seen it, so the next snapshot waits 15 cycles after the
+  // release, by which time clk_fab has taken or answered the cut request.
+  assign load = (settle == 4'd15) & ~request & ~ack_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
       group <= 2'd0;
-    end else if (load) begin
-      request <= 1'b1;
-    end else if (request && ack_clk) begin
-      request <= 1'b0;
-      group <= group + 2'd1;
+      settle <= 4'd0;
+    end else begin
+      if (settle != 4'd15) begin
+        settle <= settle + 4'd1;
+      end
+      if (load) begin
+        request <= 1'b1;
+      end else if (request && ack_clk) begin
+        request <= 1'b0;
+        group <= group + 2'd1;
+      end
     end
   end
 
@@ -109,12 +118,13 @@ module gbx_sts (
     .sync_out(request_fab)
   );
 
-  assign capture = request_fab & ~ack;
+  // the acknowledge holds through rst_fab_n instead of clearing. Cleared under
+  // a request already taken, it would open the copy gates again while the
+  // clk_port side loads the next snapshot.
+  assign capture = rst_fab_n & request_fab & ~ack;
 
   always_ff @(posedge clk_fab) begin
-    if (!rst_fab_n) begin
-      ack <= 1'b0;
-    end else begin
+    if (rst_fab_n) begin
       ack <= request_fab;
     end
   end

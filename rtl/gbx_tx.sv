@@ -25,6 +25,7 @@ module gbx_tx (
   output logic [9:0]   lane_tx_marker_num,
   input  logic         lane_tx_ready,
   output logic         link_up,
+  output logic         link_next,
   output logic         pool_rsv_req,
   output logic [7:0]   pool_rsv_len,
   input  logic         pool_rsv_gnt,
@@ -55,7 +56,6 @@ module gbx_tx (
   logic       running;
   logic       steady;
   logic       start;
-  logic       link_next;
   logic       flush;
 
   gbx_tx_link u_link (
@@ -233,6 +233,7 @@ module gbx_tx (
     .wbr_hold_out     (wbr_hold_out),
     .flush            (flush),
     .start            (start),
+    .link_next        (link_next),
     .breakout         (breakout),
     .free             (free),
     .free_sub         (free_sub),

@@ -4,6 +4,7 @@ module gbx_tx_credit (
   input  logic       wbr_hold_out,
   input  logic       flush,
   input  logic       start,
+  input  logic       link_next,
   input  logic [1:0] breakout,
   input  logic       free,
   input  logic [1:0] free_sub,
@@ -80,12 +81,14 @@ module gbx_tx_credit (
     end
   end
 
+  // Gated with the value that fab_link_up loads at this edge, so that no
+  // credit is returned in the first cycle with the link down.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_tx_credit     <= 1'b0;
       fab_tx_credit_sub <= '0;
     end else if (!wbr_hold_out) begin
-      fab_tx_credit     <= grant && !flush;
+      fab_tx_credit     <= grant && link_next;
       fab_tx_credit_sub <= grant_sub;
     end
   end

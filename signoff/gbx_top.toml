@@ -97,13 +97,13 @@ reason = "the AHB reset tells the clk_port side that the register file holds its
 scheme = "other"
 from = ["rst_fab_n"]
 modes = ["func", "mbist"]
-reason = "the AHB reset is asserted and released in step with clk_fab, like the AHB inputs, so the register file and the AHB slave take it as a synchronous reset on clk_fab"
+reason = "the AHB reset is asserted and released in step with clk_fab, like the AHB inputs, so the register file, the AHB slave and the configuration request take it as a synchronous reset on clk_fab, and the counter copy as a synchronous hold"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.copy"]
 modes = ["func", "mbist", "capture"]
-reason = "the copy holds still while the request is up; clk_port loads it through a clock gate enabled by the request synchronizer"
+reason = "the copy loads only while no request or acknowledge is up, and after rst_fab_n not before a request the reset cut short has been taken and answered, so it holds still from the request until clk_port has answered; clk_port, whose acknowledge holds through its reset, loads it through a clock gate enabled by the request synchronizer"
 
 # status copy between clk_port and clk_fab
 [[crossing]]
@@ -123,7 +123,7 @@ scheme = "qualified"
 from = ["u_sts.snapshot", "u_sts.snapshot_group"]
 to = ["u_sts.g_copy[*].copy", "u_sts.g_copy[*].u_copy_gate.u_icg.ENA"]
 modes = ["func", "mbist", "capture"]
-reason = "the snapshot holds still while the request is up; clk_fab loads it through clock gates enabled by the request synchronizer"
+reason = "the snapshot loads only while no request or acknowledge is up, and after the clk_port reset not before a request the reset cut short has been taken and answered, so it holds still from the request until clk_fab has answered; clk_fab, whose acknowledge holds through rst_fab_n, loads it through clock gates enabled by the request synchronizer"
 
 # pool MBIST between tck and clk_port
 [[crossing]]
