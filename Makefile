@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 .PHONY: all handoff model bench mutants early check-floorplan check-floorplan-fault scan-enable-proof scan-enable-proof-fault \
-  port-input-proof port-input-proof-fault flat-timing ir-maps ir-offsets cell-makeup cell-makeup-fault ci signoff clean
+  port-input-proof port-input-proof-fault capture-paths capture-paths-fault flat-timing ir-maps ir-offsets cell-makeup cell-makeup-fault ci signoff clean \
+  unit unit-window unit-sts
 
 all: handoff
 
@@ -13,6 +14,7 @@ include scripts/ir_spread.mk
 include scripts/ir_offsets.mk
 include scripts/handoff.mk
 include scripts/refill_margin.mk
+include scripts/unit.mk
 
 # the top reads the partition's abstract
 $(TOP_RESULTS)/1_synth.odb: | $(PORT_BUILD)/abstract/gbx_port.lef
@@ -155,6 +157,21 @@ flat-timing:
 	done; \
 	exit $$failed
 
+# the capture constraints time the paths between the clk_fab and clk_port
+# domains; the fault run declares the two test clocks exclusive and must fail
+CAPTURE_TOP_ODB ?= $(TOP_RESULTS)/1_synth.odb
+CAPTURE_PATHS = CAPTURE_TOP_ODB=$(CAPTURE_TOP_ODB) CAPTURE_PORT_LIB=$(PORT_ABSTRACT)/gbx_port_slow.lib \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_splash -threads 1 scripts/capture_paths.tcl
+
+capture-paths: | $(CAPTURE_TOP_ODB)
+	$(CAPTURE_PATHS) 2>&1 | grep '^capture_paths'; exit $${PIPESTATUS[0]}
+
+capture-paths-fault: | $(CAPTURE_TOP_ODB)
+	output=$$(CAPTURE_SDC=tests/cases/capture_exclusive_clocks.sdc $(CAPTURE_PATHS) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep '^capture_paths'; \
+	[ $$status -ne 0 ] && echo "$$output" | grep -q '^capture_paths: FAIL configuration copy: no hold path'
+
 # peak-load IR maps from the sign-off runs' node voltages, one picture a
 # level and supply net, in build/ir
 IR_LEVELS ?= gbx_port gbx_top
@@ -186,6 +203,8 @@ signoff:
 	$(MAKE) scan-enable-proof-fault || failed=1; \
 	$(MAKE) port-input-proof || failed=1; \
 	$(MAKE) port-input-proof-fault || failed=1; \
+	$(MAKE) capture-paths || failed=1; \
+	$(MAKE) capture-paths-fault || failed=1; \
 	$(MAKE) ir-maps || failed=1; \
 	$(MAKE) ir-spread || failed=1; \
 	$(MAKE) ir-spread-fault || failed=1; \

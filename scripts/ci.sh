@@ -58,6 +58,8 @@ mutants_pid=$!
 
 step flow-gbx_port flow_step build/ci/flow-gbx_port.log make port-synth port-floorplan port-dplace port-abstract PORT_ABSTRACT_STAGE=3_place
 step flow-gbx_top flow_step build/ci/flow-gbx_top.log make top-synth top-floorplan
+step capture-paths make capture-paths
+step capture-paths-fault make capture-paths-fault
 
 # The top's early check needs its chains, which its global placement
 # stitches. That placement runs beside the partition's early check and the

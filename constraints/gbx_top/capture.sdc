@@ -3,10 +3,9 @@ create_clock -name tck -period 10000 [get_ports tck]
 # clk_port may run during test. The copies' clock pins get it, though no path of theirs is timed on it.
 create_clock -name clk_port -period 941.2 [get_ports clk_port]
 
-# The clk_port and clk_fab domains capture in separate tck pulses, so each
-# takes tck through its clock mux as a clock of its own.
+# The clk_port and clk_fab domains take tck through clock muxes of their own,
+# so each side is a clock of its own with its own tree.
 create_generated_clock -name tck_port -source [get_ports tck] -combinational [get_pins u_clock_mux_port.u_mux/Y]
-# The clk_fab domain's pulse, as above.
 create_generated_clock -name tck_fab -source [get_ports tck] -combinational [get_pins u_clock_mux_fab.u_mux/Y]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -17,9 +16,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan flops take their functional inputs and clock gates follow their enables.
 set_case_analysis 0 [get_ports test_scan_en]
 
-# No pulse captures both domains, so the paths between them, the
-# configuration and status crossings, carry nothing in this mode.
-set_clock_groups -logically_exclusive -group tck_port -group tck_fab
+# Every capture pulse clocks both domains, so the paths between them (the
+# configuration and status handshakes) are timed between tck_port and tck_fab
+# like any other.
 
 # partition views
 
