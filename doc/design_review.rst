@@ -163,8 +163,9 @@ Review of the plan
      - The top's power was estimated at 15 mW for 18,000 cells, far below
        its share of a 1.0625 GHz design with three pool macros.
      - minor
-     - 65 to 90 mW for the top, about 400 mW for the block, and the grid
-       sized for it.
+     - Sign-off measures 54.9 mW for the top's own cells and 518.5 mW for
+       the block (runs top-11 and port-13, estimates), and the IR drop runs
+       use that power.
      - IR drop runs at both levels
    * - M8
      - The receive bus was planned over the bank on M5 and M6, but M6 runs
@@ -312,8 +313,9 @@ and the run records.
        32%.
      - serious
      - The regions of units 1 and 2 stop short of the band and of its 30 um
-       side columns. The longer wires are on the copy side, which has the
-       copy's input budget of about 600 ps.
+       side columns. The longer wires are on the copy side, where the partition's
+       constraints leave the top 470 ps from its register to the copy's
+       pin.
      - the top floorplan check, the corner-window density report on the
        new placement
    * - I3

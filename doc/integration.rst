@@ -61,7 +61,9 @@ The grid is sized for a static drop of 3% of 0.7 V per rail at 1.25 times
 peak-load power, measured from the bumps. At peak-load power that is 2.4%,
 of which 1.4% is the top's share and 1.0% that of each port partition
 (quoich-gbx specification, IR drop). The peak-load power of the block is
-about 400 mW (345 to 450 mW, an estimate resting on typical-only SRAM views).
+518.5 mW (run top-11, with 115.9 mW in each copy from run port-13), an
+estimate resting on typical-only SRAM views. At 0.7 V that is 0.74 A, 25 to
+34 mA for each VDD bump.
 The package's own drop to the bumps is not part of this budget.
 
 An offset is given in um from the nominal place of the array, in which a VDD
@@ -165,7 +167,7 @@ The mean arrivals below were measured by sign-off on run top-11's layout,
 over the block's own registers on each clock. In capture, ``tck`` reaches
 the ``clk_port`` and ``clk_fab`` domains through their clock multiplexers,
 and sign-off times each domain on a clock of its own (``tck_port`` and
-``tck_fab``).
+``tck_fab``), with the paths between them.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +257,9 @@ the top's code first, least significant bit first, then the codes of ports
 
 An instruction load is done with ``test_selectwir`` high: one ``tck`` cycle
 of ``test_capturewr``, 15 cycles of ``test_shiftwr`` and one cycle of
-``test_updatewr``. Capture loads the instructions in force, so the bits that
-appear at ``test_wso`` during the shift are the previous load, the top's bit
-0 first. The new codes take effect at update. ``test_wrstn`` low resets
+``test_updatewr``. Capture loads each register's code as last updated, also a code that acts
+as WS_BYPASS, so the bits that appear at ``test_wso`` during the shift are
+the previous load, the top's bit 0 first. The new codes take effect at update. ``test_wrstn`` low resets
 every register to WS_BYPASS at once, and it must be low at power-on.
 
 .. list-table::
@@ -316,9 +318,10 @@ are the kit's ICGx1 cells with their SE pin on ``test_scan_en``, so every
 gate is open while ``test_scan_en`` is high and every register shifts. For
 capture, ``test_scan_en`` is low and each gate follows its functional
 enable, so a register behind a closed gate keeps its value in the capture
-cycle. The ``tck`` pulse reaches the ``clk_port`` and ``clk_fab`` domains
-through separate multiplexers, and no path between the two domains is timed
-in capture.
+cycle. Each ``tck`` pulse reaches the ``clk_port`` and ``clk_fab`` domains
+through separate multiplexers, so the paths between the two domains (the
+configuration and status handshakes) are timed for setup and hold in
+capture.
 
 The chain lengths below were measured by the chain flush simulation on the
 final netlists of runs port-13 and top-11. Each level's segments are
@@ -410,7 +413,8 @@ in parallel over 256 entries, 2,560 cycles. The start is synchronized from
 synchronized back into ``tck`` and are stable once done is seen. To run it:
 
 1. Hold ``rst_port_n`` released, ``test_mode`` low and ``clk_port``
-   running. Traffic on the ports under test is lost.
+   running. ``clk_fab`` must run with ``rst_fab_n`` released, or
+   ``rst_fab_n`` be held low. Traffic on the ports under test is lost.
 2. Load MBIST into the copies to test and into the top's test register, and
    WS_BYPASS into the others.
 3. With ``test_selectwir`` low, capture, shift a value with bit 0 set in

@@ -69,7 +69,8 @@ Rate    PCS lanes  Register                  Reset period (blocks of the lane)
 ======  =========  ========================  =================================
 
 The period is counted in block positions of the sub-port's stream, markers and
-idles included. The markers of the n lanes of a sub-port are spread evenly:
+idles included. Positions that are not present are not counted. Position 0 is
+the first position presented after ``fab{p}_link_up`` rises. The markers of the n lanes of a sub-port are spread evenly:
 lane i's marker stands at position ``i * floor(period / n)`` of each period.
 A period below ``2 * n`` is not supported.
 
@@ -86,17 +87,25 @@ Port                       Dir    Width   Meaning
 
 The lane side cannot be stalled. It presents the blocks of each sub-port in
 order, and both blocks of a cycle belong to ``lane{p}_rx_sub``. Block 0 comes
-before block 1 in the stream. A sub-port number outside the breakout is
-dropped.
+before block 1 in the stream. Each sub-port presents at most its rate from the
+breakout table: over any n cycles, at most 2fn + 4 blocks, f being its share
+of cycles. The port as a whole presents at most 1.47n + 2 blocks over any n
+cycles. A block is taken when ``fab{p}_link_up`` is high in the cycle after
+it is on ``lane{p}_rx_data``. A sub-port number outside the breakout is
+dropped, markers included, and none of it is counted.
 
 The block removes every marker block and every idle block. Markers are counted
-(``RX_MARKERS``). The remaining blocks of each sub-port are paired, oldest
+(``RX_MARKERS``) whenever the port is out of reset, ``fab{p}_link_up`` low
+included. The remaining blocks of each sub-port are paired, oldest
 first, into beats for the fabric. A beat never holds blocks of two packets: a
 terminate block is never paired with a block after it. A block that has waited
 so long that pairing would exceed the receive latency bound leaves alone as a
-half beat in block 0. The compaction window holds ``COMPACT_BLOCKS`` blocks in
-all. A block that arrives when the window is full and no fabric credit is
-available is dropped and counted (``RX_DROPS``).
+half beat in block 0 when no complete beat of the port is waiting. The
+compaction window holds ``COMPACT_BLOCKS`` blocks in all. A block that arrives
+when the window is full is dropped and counted (``RX_DROPS``). While fabric
+credits stay available and the lane side keeps to the bounds above, no block
+is dropped. After cycles without a credit, a full window can drop a block in
+the first cycle in which a credit is available again.
 
 Fabric receive (out of the block)
 =================================
@@ -115,17 +124,26 @@ Port                       Dir    Width   Meaning
 ``fab{p}_link_up``         out    1       the port's credits are valid (see below)
 =========================  =====  ======  ==================================================
 
-A beat is sent only against a credit. Each cycle with ``fab{p}_rx_credit``
+A beat is sent only against a credit, and never in a cycle with
+``fab{p}_link_up`` low. Each cycle with ``fab{p}_rx_credit``
 high adds one credit, and each beat takes one, in any combination in one
 cycle. The block holds at most 255 credits; the fabric must not give more. The
 fabric takes every beat. Credits given while ``fab{p}_link_up`` is low are
 ignored, and credits held are discarded when it falls. When it rises the
 fabric gives its receive credits again, and a credit in the first cycle with
-``fab{p}_link_up`` high counts.
+``fab{p}_link_up`` high counts. A credit given in cycle 0 can pay for a beat
+that is on ``fab{p}_rx_data`` in cycle 3, and from then on it counts as
+available for the drop rule and the latency bound.
 
 Sub-ports share the credits of the port, and their beats leave in the order in
-which they became complete. The order between sub-ports whose beats become
-complete in the same cycle is free.
+which they became complete. A beat becomes complete in the cycle in which the
+block that closes it is on ``lane{p}_rx_data``: its second block, its only
+block if that is a terminate block, or the next block of the sub-port if that
+is a start block. A block sent alone after waiting for a partner becomes
+complete five cycles before it is on ``fab{p}_rx_data``, which is the last
+cycle in which a complete beat could have arrived to be sent in its place.
+The order between sub-ports whose beats become complete in the same cycle is
+free.
 
 Receive latency
 ---------------
@@ -149,7 +167,8 @@ Port                           Dir    Width   Meaning
 ``fab{p}_tx_sub``              in     2       sub-port
 ``fab{p}_tx_sop``              in     1       first beat of a packet
 ``fab{p}_tx_eop``              in     1       last beat of a packet
-``fab{p}_tx_err``              in     1       the packet is in error from this beat on
+``fab{p}_tx_err``              in     1       this beat is in error: its blocks are
+                                              presented as error blocks
 ``fab{p}_tx_len``              in     14      packet length in bytes, 0 when unknown;
                                               read on the first beat only
 ``fab{p}_tx_rate``             in     2       source rate: 0 100G, 1 200G, 2 and 3 400G;
@@ -213,7 +232,8 @@ Lane transmit
 Port                           Dir    Width   Meaning
 =============================  =====  ======  ==============================================
 ``lane{p}_tx_data``            out    514     two blocks
-``lane{p}_tx_valid``           out    2       bit i set: block position i is present
+``lane{p}_tx_valid``           out    2       bit i set: block position i is present,
+                                              and a marker slot is present
 ``lane{p}_tx_sub``             out    2       sub-port of this cycle
 ``lane{p}_tx_marker``          out    2       bit i set: position i is a marker slot
 ``lane{p}_tx_marker_num``      out    10      PCS lane of each slot, [4:0] for position 0,
@@ -319,12 +339,17 @@ Configuration changes
 ---------------------
 
 A breakout change reaches a port through ``CTRL.APPLY``. The port then lowers
-``fab{p}_link_up``, stops returning credits, waits 32 cycles for beats in
+``fab{p}_link_up`` and stops returning credits (from the first cycle with
+``fab{p}_link_up`` low, ``fab{p}_rx_valid`` is ``2'b00``, ``lane{p}_tx_valid``
+is 0 and no transmit credit is returned), waits 32 cycles for beats in
 flight, discards its queues and any pool segment, changes its breakout, raises
 ``fab{p}_link_up`` and then advertises its new queues. Blocks
 received and beats queued in that time are lost. A change of ``JITTER`` or
 ``MTU`` applies to packets whose first beat arrives after the change. A change
-of a marker period applies from the next marker position of each sub-port. A
+of a marker period applies from the next marker position of each sub-port.
+The marker at the next position of the old spacing is the last at the old
+spacing. The markers after it follow the new spacing, and the lane numbers
+continue in turn. A
 write to a register that is not applied has no effect on traffic.
 
 Clocks and resets
@@ -354,10 +379,17 @@ Reset            A reset of this domain alone
                  ``lane{p}_tx_valid`` and ``fab{p}_rx_valid`` are 0 and no credit is
                  returned. After release the register file's current contents are
                  applied, then each port raises ``fab{p}_link_up`` and advertises its
-                 queues, within 200 cycles of the release. AHB stays usable
+                 queues, within 200 cycles of the release. The ports stay in reset
+                 until the ``clk_fab`` side has copied the register file or
+                 ``rst_fab_n`` is low, so
+                 ``clk_fab`` must run with ``rst_fab_n`` released, or ``rst_fab_n``
+                 be held low. AHB stays usable
                  and reads do not wait.
 ``rst_fab_n``    Resets the AHB slave and the register file to reset values. Traffic goes
                  on with the configuration last applied until software applies a new one.
+                 A configuration copy in progress when the reset is asserted may or may
+                 not be applied. For 7 ``clk_fab`` cycles after the release CTRL.APPLY
+                 reads 1, and an APPLY written then is ignored.
                  An access in the first cycle after release is taken.
 ``test_wrstn``   Puts every wrapper in its functional state (WS_BYPASS). Traffic is not
                  disturbed.
@@ -414,7 +446,8 @@ to act (reads as shown).
      - CTRL
      - W1
      - 0
-     - [0] APPLY: copy the configuration registers to the ports; reads 1 while the copy is in progress
+     - [0] APPLY: copy the configuration registers to the ports; reads 1 while a copy is in progress
+       and for 7 ``clk_fab`` cycles after ``rst_fab_n`` is released
    * - ``0x008``
      - STATUS
      - RO
@@ -484,7 +517,11 @@ to act (reads as shown).
 Fields not listed read as zero. The counters are 32 bits and wrap. They are
 kept in the ``clk_port`` domain, reset by ``rst_port_n`` only, and copied to
 the AHB side continuously, so a read returns a value at most 64 ``clk_fab``
-cycles old and never waits. A write to a counter is ignored.
+cycles old and never waits. While ``rst_fab_n`` is low the copies are held,
+and all of them are refreshed within 32 ``clk_fab`` cycles of its release, so
+a read in that time may return a value from before the reset. A write to a
+counter is ignored. A transfer in the last three cycles before
+``fab{p}_link_up`` falls may or may not be counted.
 
 The configuration registers (JITTER to PORT_CFG) hold what software wrote.
 Writing APPLY copies all of them to the ``clk_port`` domain by a handshake and
@@ -546,7 +583,8 @@ MBIST         4       MBIST (10 in a port,         runs the memory test of the p
                       4 in the top)                macros, or of the three pool macros in the top
 ============  ======  ===========================  =================================================
 
-The instructions take effect at ``test_updatewr``. The top's test register
+The instructions take effect at ``test_updatewr``. Capture loads each
+register's code as last updated, also a code that acts as WS_BYPASS. The top's test register
 knows WS_BYPASS and MBIST only. The wrapper and test-mode controls are static
 while the datapath runs.
 
@@ -621,5 +659,9 @@ in which both ``pool_spill_valid`` and ``pool_spill_ready`` are high, so this
 input has no port register. Refill requests are answered in order on
 ``pool_refill_valid``, within 8 cycles when the port has one request
 outstanding, and a port never has more requests outstanding than free places
-in its refill register. The top frees each entry when it has been read,
+in its refill register. A spill beat is taken at most 9 cycles after it first
+shows on ``pool_spill_valid``, plus one cycle for each pool read served in
+that time, because the pool serves refill reads before writes. Reads take
+only written entries, so the wait is at most 258 cycles with the reset
+``MTU`` and ``JITTER`` and 262 cycles at any setting. The top frees each entry when it has been read,
 and the rest of the segment at ``pool_spill_end`` or ``pool_clear``.

@@ -45,7 +45,7 @@ top. Those figures were estimates, and the measured counts below replace
 them. The design was neither padded nor cut to reach the estimates. The
 partition was measured with the compaction window depth ``COMPACT_BLOCKS``
 at 6, its default, which is the parameter that moves the partition's size
-most (4 to 7 accepted). Macros, taps, fillers and decaps are not counted.
+most (6 and 7 accepted). Macros, taps, fillers and decaps are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -223,32 +223,59 @@ which the block is on ``lane_rx_data``.
    * - 2
      - stripper register
      - Marker and idle blocks and blocks of sub-ports outside the breakout
-       lose their keep bit. Markers are counted, and start, terminate and
-       error are decoded.
+       lose their keep bit. Markers of sub-ports in the breakout are
+       counted, and start, terminate and error are decoded.
    * - 3
      - window slot
      - Each kept block is written to a free slot with its sub-port and its
        rank within the sub-port.
    * - 4
      - beat register
-     - The oldest complete beat is chosen and taken if a credit is
+     - The oldest complete beat is chosen, or the oldest timed-out lone
+       block when no beat is complete, and it is taken if a credit is
        available.
    * - 5
      - output register
      - The beat is on ``fab_rx_*``.
 
-A pair leaves in cycle 5. A lone block becomes ready after two cycles in its
-slot, so it leaves as a half beat in cycle 7 at the latest. A terminate
-block ends its beat and a start block begins one, so no beat spans two
-packets, and a lone terminate leaves at once. The window chooses among ready beats the one whose completing block arrived
-first, which keeps the interface's order rule between sub-ports.
+A pair leaves in cycle 5. A terminate block ends its beat and a start block
+begins one, so no beat spans two packets. A beat is complete when its second
+block is in the window, when its only block is a terminate block, or when the
+block after its only block is a start block. Complete beats are ranked at the
+block that completed them, and the window sends the one whose completing
+block arrived first, which keeps the interface's order rule between
+sub-ports.
 
-The window is sized for the worst case that loses no block while credits are
-available: at 4x100G each of the four sub-ports can hold one odd block while
-the next cycle brings two new blocks, so ``COMPACT_BLOCKS`` = 4 + 2 = 6.
-A slot that empties in a cycle takes a new block in the same cycle. A window
-of 4 or 5 slots, which is accepted if synthesis needs it, can drop a block
-when three or four sub-ports hold odd blocks at once.
+A block without a partner times out after two cycles in its slot. The window
+sends it alone, as a half beat in block 0, only in a cycle in which no beat of
+the port is complete, and of several timed-out blocks the oldest goes first.
+Such a half beat becomes complete in the cycle in which the window sends it.
+When a credit is available and no beat of the port is waiting, a lone block is
+therefore on ``fab_rx_data`` in cycle 7. While complete beats wait, a
+timed-out block keeps its slot and can still be paired, because sending it
+alone would take a port cycle and free only one slot. Back-to-back two-block
+packets at 4x100G need 0.735 beats a cycle as pairs but 1.47 as half beats.
+A sub-port that holds two blocks always has a complete beat, so a block sent
+alone needs no check that it is alone.
+
+The window must hold one odd block of each sub-port while the next cycle
+brings two blocks, so ``COMPACT_BLOCKS`` is at least 4 + 2 = 6. Back-to-back
+two-block packets on the four 100G sub-ports at line rate reach this exactly:
+each sub-port holds a start block that waits for its terminate, and the cycle
+that brings a terminate and the next start also sends the pair that the
+terminate completes. A slot that empties in a cycle takes a new block in the
+same cycle. Windows of 4 and 5 blocks lose blocks in this case with credits
+available and are refused at elaboration, as are 8 and more, because ranks
+and sub-port counts are three bits wide.
+
+Bursts decide the rest. Under the per-sub-port bound alone, four 100G
+sub-ports that run ahead of their rates together with three-block packets
+(two beats for three blocks) make any window of this pipeline hold 8 blocks
+or more. The interface therefore also bounds the port as a whole to
+1.47n + 2 blocks over any n cycles, so that at most one sub-port at a time
+runs ahead. Within both bounds, windows of 6 and 7 blocks lost no block in
+the random stress of every breakout with credits always available, at most 5
+blocks being held at once. That is stress evidence, not a proof.
 
 Transmit pipeline
 -----------------
@@ -435,37 +462,86 @@ Allowance J
 
 J is derived from the bounds in the interface specification, section Bounds
 on the fabric. Each deviation is expressed in beats of the share, because a
-release that comes one source beat later leaves one more beat in hand.
+release that comes one source beat later leaves one more beat in hand. J is
+the reset value of the ``JITTER`` register, 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 54
+   :widths: 30 10 10 10 40
 
    * - Deviation
-     - Beats
+     - 1x400G
+     - 2x200G
+     - 4x100G
      - Reason
+   * - delivery jitter
+     - 2
+     - 2
+     - 2
+     - a beat after the share arrives up to two source intervals late
    * - source marker gaps
      - 1
-     - one beat interval per packet at most
-   * - fabric delivery jitter
-     - 2
-     - a beat arrives at most two source beat intervals late
-   * - burstiness of ``lane_tx_ready``
-     - 2
-     - the egress runs at most two beats ahead of 73.5% of cycles
-   * - rounding to whole cycles
      - 1
-     - arrival and release fall on clock edges, and the ceiling above
-   * - J
-     - 6
-     - ``JITTER`` register reset value
+     - 1
+     - one source interval per packet, added to the jitter
+   * - early completing beat
+     - 1.59
+     - 2
+     - 2
+     - the delivery rate bound lets the beat that completes the share arrive
+       two source intervals early, and the release comes with it. At 1x400G
+       that beat is the seventh, which cannot arrive before cycle 6, 2.16
+       cycles early.
+   * - burstiness of ``lane_tx_ready``
+     - 1.74
+     - 0.87
+     - 0.43
+     - from the taken cycle that carries the first beat to the one that
+       carries beat k, the taken cycles exceed 0.735 of the cycles by at most
+       two, so beat k is needed up to 1 + 1 / 0.735 = 2.36 cycles early
+   * - sum
+     - 6.32
+     - 5.87
+     - 5.43
+     -
+   * - J = 6 less the sum, in cycles
+     - -0.44
+     - 0.36
+     - 3.08
+     - a source beat is 1.36, 2.72 and 5.44 cycles
+   * - bank read shared with other sub-ports, in cycles
+     - 0
+     - -1
+     - -1
+     - a beat's read can wait one cycle behind another sub-port's (found by
+       a cycle model of the egress, not by the testbench)
+   * - margin in whole cycles
+     - 0
+     - 0
+     - 3
+     -
 
-The interface specification counts the marker gap inside the delivery jitter
-bound, so this sum holds one beat more than the bounds need. The derivation
-also takes the first beat as the reference and relies on no later beat
-arriving before its nominal time, which holds for a cut-through source. A
-lack of credit only delays arrivals before release, which delays the release
-and leaves more in hand.
+The columns are for a source at the sub-port's rate, which is the worst case
+of each breakout. Beat 1 is the reference and every beat up to S has arrived
+at the release, so only later beats can be late. At 1x400G the margin is first
+zero at the third beat after the share and stays zero along the packet, so a
+short packet has no more room than a long one. The transmit pipeline gives
+none of the allowance back, because the beat that completes the share and
+every later beat pass the same stages (input register, bank write, bank read
+one edge later and beat ring) before the lane side can take them, and the first block's wait for its
+calendar slot is not guaranteed. Arrivals, the release and the taken cycles
+are whole cycles, so a shortfall of less than one cycle cannot make a beat
+late. That is why J = 6 is enough at 1x400G and 2x200G, with no cycle to spare.
+
+A slower source has a smaller burstiness term, and J = 6 leaves 1 cycle at
+1x400G from 200G, 4 cycles at 1x400G from 100G and 3 cycles at 2x200G from
+100G. A faster source needs only J = 2, or J = 1 from 400G into 4x100G,
+because the beats in hand leave at the lower rate, and J = 6 leaves at least
+9 cycles. A lack of credit before the release only delays the release. A beat
+beyond the queue waits for the credit of the entry Q beats ahead of it, which
+the egress frees about 170 cycles before the beat is needed, against 18 cycles
+for the credit loop (section Refill rate and margin), so credits take nothing
+from J.
 
 MTU and pool size
 -----------------
@@ -852,8 +928,11 @@ An applied configuration that changes a port's breakout, and a reset of
    * - Step
      - Action
    * - 1
-     - ``fab_link_up`` falls. Credits stop, ``fab_rx_credit`` is ignored and
-       the lane side sees no valid block. A reservation still waiting in the
+     - ``fab_link_up`` falls. From the first cycle in which it is low no
+       beat is presented on ``fab_rx``, no transmit credit is returned,
+       ``fab_rx_credit`` is ignored and the lane side sees no valid block.
+       These port registers are gated with the value that ``fab_link_up``
+       loads at the same edge. A reservation still waiting in the
        allocator is withdrawn, so it cannot be granted after the link is up
        again.
    * - 2
@@ -906,7 +985,12 @@ synchronizer behind ``gbx_sync`` or a handshake. Configuration crosses from
 every configuration register into held registers, and each port takes the
 applied values in the same cycle. Counters cross back one port at a time by
 the same kind of handshake, so an AHB read sees a copy at most 64 ``clk_fab``
-cycles old. ``gbx_port`` and the top each have a clock multiplexer at their
+cycles old. In both handshakes the acknowledge holds through the receiving
+side's reset. The sending side's reset clears the request, and the next
+request waits 15 ``clk_port`` cycles (counters) or 7 ``clk_fab`` cycles
+(configuration) after the release, by which time a request cut short by the
+reset has been taken and answered. A held copy therefore never changes while
+the other side can still load it. ``gbx_port`` and the top each have a clock multiplexer at their
 clock root that passes ``tck`` while ``test_mode`` is high.
 
 The port budgets of the top are against the mean clock arrival at the port
@@ -922,17 +1006,19 @@ partition's own budgets follow from them:
      - Left in the partition
      - Basis
    * - ``lane_*`` (south)
-     - 370 ps
-     - 543 ps
-     - 330 ps at the block pins plus 40 ps for the top's south band
+     - 400 ps
+     - 513 ps
+     - 330 ps at the block pins plus 70 ps for the top's wire and buffers
+       across its south band
    * - ``fab_*`` (north)
-     - 640 ps
-     - 273 ps
-     - 520 ps plus 120 ps for about 100 um across the strip
-   * - ``pool_*``, ``cfg_*``, ``sts_*``
-     - 600 ps
-     - 313 ps
-     - register to register with the top in one cycle
+     - 650 ps
+     - 263 ps
+     - 520 ps plus 130 ps for about 100 um across the strip
+   * - ``pool_*``, ``cfg_*``, ``sts_*``, ``rst_port_n``
+     - 470 ps
+     - 443 ps
+     - registered on both sides of the pin, about half of the cycle for
+       each side
 
 "Left in the partition" is 941 ps less 28 ps of setup uncertainty and the
 external delay. It covers the wire from the pin to the port register and
@@ -986,7 +1072,9 @@ reset only. The AHB side keeps answering, and STATUS shows the port domain in
 reset through a synchronizer.
 
 ``rst_fab_n`` resets the AHB slave and the register file. The applied
-configuration in ``clk_port`` is kept, so traffic is not disturbed. If
+configuration in ``clk_port`` is kept, so traffic is not disturbed. The
+counter copies are held during the reset, and no configuration copy starts
+until 7 cycles after the release. If
 ``rst_port_n`` is released while the register file is in reset, the reset
 values are the copy.
 
@@ -1360,8 +1448,10 @@ points than in run top-11.
 Power estimates
 ---------------
 
-All figures are estimates. The SRAM figures are per-instance values used
-because the macros have typical-only views.
+Sign-off measures the power of each level's final netlist with its
+extracted parasitics on the testbench's peak-load workload. All figures are
+estimates, because the macros have typical-only views and their power is
+taken from them.
 
 .. list-table::
    :header-rows: 1
@@ -1369,21 +1459,19 @@ because the macros have typical-only views.
 
    * - Level
      - Peak load
-     - Of which
+     - Run
    * - partition
-     - 70 to 90 mW
-     - 45 mW in the nine bank macros at 5 mW each
-   * - top
-     - 65 to 90 mW
-     - 35 mW in the pool macros (16 + 16 + 3), the rest in the allocator,
-       register file and the bus wires across the strip
+     - 115.9 mW
+     - port-13
    * - block
-     - 345 to 450 mW
-     - about 400 mW
+     - 518.5 mW
+     - top-11, with each copy at the partition's figure, so 54.9 mW is
+       the top's own
 
-Over the block (0.112 mm\ :sup:`2`) this is 3.1 to 4.0 W/mm\ :sup:`2`, and
-over a partition (0.0135 mm\ :sup:`2`) 5.2 to 6.7 W/mm\ :sup:`2`. At 450 mW
-and 0.7 V the block draws 0.64 A, about 24 to 32 mA for each VDD bump.
+Over the block (0.112 mm\ :sup:`2`) this is 4.6 W/mm\ :sup:`2`, and over a
+partition (0.0135 mm\ :sup:`2`) 8.6 W/mm\ :sup:`2`. At 518.5 mW and 0.7 V the
+block draws 0.74 A. With 22 to 30 VDD bumps on the block, depending on the
+array's offset, that is 25 to 34 mA for each VDD bump.
 
 Sizes and margins
 =================
