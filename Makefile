@@ -14,6 +14,7 @@ include scripts/ir_spread.mk
 include scripts/ir_offsets.mk
 include scripts/handoff.mk
 include scripts/refill_margin.mk
+include scripts/bench_faults.mk
 include scripts/unit.mk
 
 # the top reads the partition's abstract
@@ -216,6 +217,10 @@ signoff:
 	$(MAKE) cell-makeup-fault || failed=1; \
 	$(MAKE) refill-margin || failed=1; \
 	$(MAKE) refill-margin-fault || failed=1; \
+	$(MAKE) bench-faults || failed=1; \
+	$(MAKE) unit || failed=1; \
+	$(MAKE) unit-window-small || failed=1; \
+	$(MAKE) unit-faults || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) handoff-readback-fault || failed=1; \
 	exit $$failed

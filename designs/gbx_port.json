@@ -85,7 +85,8 @@
       "+test=registers",
       "+test=wrapper",
       "+test=reconfig",
-      "+test=refill"
+      "+test=refill",
+      "+test=rx_pairs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,6 +72,9 @@ make "$(pwd -P)/$top_placed" GPL_TIMING_DRIVEN=0 > build/ci/flow-gbx_top-place.l
 place_pid=$!
 
 step early-gbx_port signoff_step build/ci/early-gbx_port signoff/gbx_port.toml --early build/gbx_port/results/3_place.odb -j 4
+step unit make unit
+step unit-window-small make unit-window-small
+step unit-faults make unit-faults
 step floorplan-check env TOP_ODB=build/gbx_top/results/2_floorplan.odb TOP_UNSTITCHED=1 make check-floorplan
 step floorplan-check-fault env FAULT_TOP_ODB=build/gbx_top/results/2_floorplan.odb TOP_UNSTITCHED=1 make check-floorplan-fault
 

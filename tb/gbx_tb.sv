@@ -1210,7 +1210,6 @@ module gbx_tb;
   task automatic case_link_order();
     $display("case link_order");
     reconfigure(1, 0, 0, 0, 6);
-    `ALL_TX(down_credit_fatal = 1)
     for (int k = 0; k < 8; k++) begin
       add_packet(0, k % 2, 12, 12 * 64, RATE_200, -1, 0, 0, 1);
     end
@@ -1236,7 +1235,6 @@ module gbx_tb;
     wait_cycles(40);
     wait_links(400, "breakout change");
     wait_drained(3000);
-    `ALL_TX(down_credit_fatal = 0)
   endtask
 
   task automatic case_read_merge_register();
@@ -1892,13 +1890,59 @@ module gbx_tb;
       u_rx1.traffic = 1;
       wait_cycles(800);
     end
+
+    // ports 0 and 1 change again with both directions at full rate and transmit credits
+    // flowing, so that the first cycle with link_up low finds beats and credits under way
+    u_tx0.profile = 1;
+    u_tx1.profile = 1;
+    u_rx0.fill = LANE_FILL;
+    u_rx1.fill = LANE_FILL;
+    wait_cycles(400);
+    set_ports(0, 1, 0, 0);
+    write_config_registers();
+    apply_config();
+    wait_cycles(40);
+    wait_links(400, "breakout change under traffic");
+    wait_cycles(800);
+
     for (int p = 0; p < 4; p++) begin
       falls[p] = link_falls(p);
     end
-    if (falls[0] != 2 || falls[1] != 2 || falls[2] != 0 || falls[3] != 0) begin
-      fail($sformatf("link_up falls per port %0d %0d %0d %0d, expected 2 2 0 0", falls[0], falls[1], falls[2], falls[3]));
+    if (falls[0] != 3 || falls[1] != 3 || falls[2] != 0 || falls[3] != 0) begin
+      fail($sformatf("link_up falls per port %0d %0d %0d %0d, expected 3 3 0 0", falls[0], falls[1], falls[2], falls[3]));
     end
     quiesce(3000);
+  endtask
+
+  // Back-to-back packets of two blocks at line rate, one idle ahead of each stream, so
+  // that every two-block cycle carries the terminate of one packet and the start of the
+  // next. The fabric keeps about 200 receive credits outstanding, so nothing may be dropped.
+  task automatic run_rx_pairs();
+    int presented [4];
+    int beats [4];
+    set_ports(2, 1, 0, 2);
+    `ALL_RX(profile = 3)
+    `ALL_RX(credit_target = 200)
+    power_on();
+    wait_cycles(240);
+    `ALL_RX(measure = 1)
+    `ALL_RX(traffic = 1)
+    wait_cycles(3000);
+    `ALL_RX(measure = 0)
+    quiesce(2000);
+    presented = '{int'(u_rx0.window_data_blocks), int'(u_rx1.window_data_blocks), int'(u_rx2.window_data_blocks),
+                  int'(u_rx3.window_data_blocks)};
+    beats = '{u_rx0.beats_counted, u_rx1.beats_counted, u_rx2.beats_counted, u_rx3.beats_counted};
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d blocks presented, %0d beats", p, presented[p], beats[p]);
+      if (presented[p] < 4000) begin
+        fail($sformatf("port %0d presented only %0d blocks in 3000 cycles at line rate", p, presented[p]));
+      end
+    end
+    repeat (80) @(negedge clk_fab);
+    for (int p = 0; p < 4; p++) begin
+      check_counter(p, REG_RX_DROPS, 0, "RX_DROPS");
+    end
   endtask
 
   task automatic run_refill();
@@ -2007,7 +2051,7 @@ module gbx_tb;
     end
     $display("run %s", test_name);
     if (!(test_name inside {"saturation", "latency", "workload", "breakouts", "markers", "pool", "resets", "registers",
-                            "wrapper", "reconfig", "refill"})) begin
+                            "wrapper", "reconfig", "refill", "rx_pairs"})) begin
       fail($sformatf("no run named %s", test_name));
       run_done = 1;
     end
@@ -2099,6 +2143,14 @@ module gbx_tb;
     wait (run_started);
     if (test_name == "refill") begin
       run_refill();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "rx_pairs") begin
+      run_rx_pairs();
       run_done = 1;
     end
   end

@@ -23,7 +23,14 @@ module gbx_tb_rx_agent #(
   typedef struct {
     block_t block;
     int     arrival;
+    int     credits_min;
   } expect_t;
+
+  // Credits the fabric model must have held around a block's arrival for its loss to be
+  // a failure. The block's own credit count trails the model's by its port registers,
+  // a few cycles each way, so the margin and the span allow for that.
+  localparam int DROP_CREDITS = 8;
+  localparam int DROP_SPAN = RX_LATENCY_MAX + 4;
 
   // run settings, written by the bench top
   port_config_t config_next;
@@ -86,6 +93,8 @@ module gbx_tb_rx_agent #(
   int      packet_id [4];
   int      gap_left [4];
   int      marker_lane [4];
+  bit      stream_open [4];
+  int      recent_credits [8];
   int      epoch;
   real     present_credit;
   int      next_sub;
@@ -165,6 +174,10 @@ module gbx_tb_rx_agent #(
       packet_id[s] = 0;
       gap_left[s] = 0;
       marker_lane[s] = 0;
+      stream_open[s] = 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      recent_credits[c] = 0;
     end
     lane_rx_data = '0;
     lane_rx_valid = 0;
@@ -181,12 +194,13 @@ module gbx_tb_rx_agent #(
     case (profile)
       1: blocks = 2 * $urandom_range(40, 16);
       2: blocks = ($urandom_range(99, 0) < 3) ? 282 : $urandom_range(48, 2);
+      3: blocks = 2;
       default: blocks = $urandom_range(max_blocks, 2);
     endcase
     remaining[sub] = blocks;
     block_in_packet[sub] = 0;
     packet_id[sub]++;
-    gap_left[sub] = (profile == 1 || idle_max == 0) ? 0 : $urandom_range(idle_max, 0);
+    gap_left[sub] = (profile == 1 || profile == 3 || idle_max == 0) ? 0 : $urandom_range(idle_max, 0);
   endfunction
 
   // next block of a sub-port's stream
@@ -194,6 +208,12 @@ module gbx_tb_rx_agent #(
     block_t b;
     int n;
     n = pcs_lanes(sub_rate(cfg.breakout));
+    // profile 3 opens each stream with one idle, so that every later two-block cycle
+    // carries the terminate of one packet and the start of the next
+    if (profile == 3 && !stream_open[sub]) begin
+      stream_open[sub] = 1;
+      return control_block(TYPE_IDLE, '0);
+    end
     if (marker_percent != 0 && $urandom_range(999, 0) < marker_percent * 10) begin
       b = control_block(TYPE_MARKER, random_block() >> 9);
       b[13:9] = 5'(marker_lane[sub]);
@@ -225,6 +245,36 @@ module gbx_tb_rx_agent #(
     block_in_packet[sub]++;
     remaining[sub]--;
     return b;
+  endfunction
+
+  // fewest credits held in the cycles just before this one
+  function automatic int credits_before();
+    int m;
+    m = recent_credits[0];
+    for (int c = 1; c < 8; c++) begin
+      m = (recent_credits[c] < m) ? recent_credits[c] : m;
+    end
+    return m;
+  endfunction
+
+  // a block lost while the fabric held credits breaks the drop rule
+  function automatic void check_drop(int sub, expect_t e);
+    if (e.credits_min >= DROP_CREDITS) begin
+      fail($sformatf("sub-port %0d: block tag %h dropped with at least %0d receive credits held from 8 cycles before its arrival to %0d after",
+                     sub, e.block[64:9], e.credits_min, DROP_SPAN));
+    end
+  endfunction
+
+  // credits held, for the blocks that may still be dropped
+  function automatic void track_credits();
+    recent_credits[cycle % 8] = outstanding;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = expected[s].size() - 1; i >= 0 && cycle - expected[s][i].arrival <= DROP_SPAN; i--) begin
+        if (outstanding < expected[s][i].credits_min) begin
+          expected[s][i].credits_min = outstanding;
+        end
+      end
+    end
   endfunction
 
   function automatic void lane_step();
@@ -263,6 +313,7 @@ module gbx_tb_rx_agent #(
           b[i][64:9] = {8'(epoch), 2'(PORT), 2'(0), 20'hfffff, 16'(rise_blocks), 8'ha5};
           e.block = b[i];
           e.arrival = cycle;
+          e.credits_min = credits_before();
           expected[0].push_back(e);
           rise_blocks++;
         end
@@ -314,6 +365,7 @@ module gbx_tb_rx_agent #(
           expect_t e;
           e.block = b[i];
           e.arrival = cycle;
+          e.credits_min = credits_before();
           expected[sub].push_back(e);
           if (measure) begin
             window_data_blocks++;
@@ -365,9 +417,10 @@ module gbx_tb_rx_agent #(
                          expected[sub][0].block[64:9]));
         end
         blocks_skipped += j;
-        for (int d = 0; d <= j; d++) begin
-          void'(expected[sub].pop_front());
+        for (int d = 0; d < j; d++) begin
+          check_drop(sub, expected[sub].pop_front());
         end
+        void'(expected[sub].pop_front());
         return;
       end
     end
@@ -401,8 +454,8 @@ module gbx_tb_rx_agent #(
     if (measure) begin
       window_beats++;
     end
-    if (!link_seen) begin
-      fail("receive beat while link_up is low");
+    if (!link_up) begin
+      fail($sformatf("receive beat (fab_rx_valid %b, sub-port %0d) in a cycle with link_up low", fab_rx_valid, fab_rx_sub));
       return;
     end
     if (outstanding <= 0) begin
@@ -490,6 +543,9 @@ module gbx_tb_rx_agent #(
 
   function automatic void check_quiescent();
     for (int s = 0; s < 4; s++) begin
+      foreach (expected[s][i]) begin
+        check_drop(s, expected[s][i]);
+      end
       if (lossy) begin
         blocks_skipped += expected[s].size();
       end else if (expected[s].size() != 0) begin
@@ -547,6 +603,9 @@ module gbx_tb_rx_agent #(
         rise_blocks = 0;
         rise_checked = 0;
         next_sub = 0;
+        for (int s = 0; s < 4; s++) begin
+          stream_open[s] = 0;
+        end
       end
       if (credit_mode == 3 && !rise_checked && link_up && cycle - rise_cycle == 64) begin
         rise_checked = 1;
@@ -558,6 +617,7 @@ module gbx_tb_rx_agent #(
       link_seen = link_up;
       credit_step();
       lane_step();
+      track_credits();
       if (measure) begin
         window_cycles++;
       end

@@ -80,8 +80,6 @@ module gbx_tb_tx_agent #(
   int  rate_mask;
   bit  suspend;
   bit  in_reset;
-  bit  down_credit_fatal;
-  int  down_cycles;
   int  trace;
 
   // results
@@ -195,8 +193,6 @@ module gbx_tb_tx_agent #(
     rate_mask = 3'b100;
     suspend = 0;
     in_reset = 0;
-    down_credit_fatal = 0;
-    down_cycles = 0;
     trace = 0;
     if (!$value$plusargs("trace_port=%d", trace) || trace != PORT) begin
       trace = 0;
@@ -927,7 +923,6 @@ module gbx_tb_tx_agent #(
     int q;
     n = sub_count(cfg.breakout);
     q = queue_entries(cfg.breakout);
-    down_cycles = link_up ? 0 : down_cycles + 1;
     while (credit_line.size() != 0 && credit_line[0].usable <= cycle) begin
       credit_t c;
       c = credit_line.pop_front();
@@ -942,13 +937,10 @@ module gbx_tb_tx_agent #(
     if (fab_tx_credit) begin
       int sub;
       sub = fab_tx_credit_sub;
-      if (!link_up) begin
-        // the fabric drops a credit it sees while link_up is low, and none may come in reset
-        if (in_reset) begin
-          fail("transmit credit returned while rst_port_n is asserted");
-        end else if (down_credit_fatal && down_cycles > 1) begin
-          fail($sformatf("transmit credit for sub-port %0d returned while link_up is low", sub));
-        end
+      if (!link_up && in_reset) begin
+        fail($sformatf("transmit credit for sub-port %0d while rst_port_n is asserted", sub));
+      end else if (!link_up) begin
+        fail($sformatf("transmit credit for sub-port %0d in a cycle with link_up low", sub));
       end else if (sub >= n) begin
         fail($sformatf("transmit credit for sub-port %0d outside the breakout", sub));
       end else begin

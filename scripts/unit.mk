@@ -1,0 +1,98 @@
+UNIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+UNIT_BUILD ?= $(UNIT_ROOT)/build/unit
+
+# UNIT_RTL=path/to/rtl runs the unit benches on another copy of the RTL
+UNIT_RTL ?= rtl
+
+# An elaboration check must stop the build, so user errors stay fatal.
+UNIT_VERILATOR = verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps \
+  -Wno-fatal -Werror-USERERROR -Werror-USERFATAL -Wno-lint -Wno-style
+UNIT_WINDOW_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/gbx_rx_window.sv tb/gbx_rx_window_tb.sv
+UNIT_STS_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/lib/gbx_sync.sv $(UNIT_RTL)/gbx_sts.sv \
+  tb/gbx_sts_tb.sv
+UNIT_WINDOW_SIZES ?= 6 7
+UNIT_WINDOW_RUNS = odd_blocks short_packets stress
+
+.PHONY: unit unit-window unit-window-small unit-sts
+
+unit: unit-window unit-sts
+
+# every accepted window size on the three receive runs
+unit-window: $(SIM_CELLS)
+	failed=0; \
+	for size in $(UNIT_WINDOW_SIZES); do \
+	  dir=$(UNIT_BUILD)/window$$size; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  if ! (cd $(UNIT_ROOT) && $(UNIT_VERILATOR) --top-module gbx_rx_window_tb -GCOMPACT_BLOCKS=$$size \
+	    --Mdir $$dir $(UNIT_WINDOW_FILES)) > $$dir/build.log 2>&1; then \
+	    echo "COMPACT_BLOCKS = $$size: build failed ($$dir/build.log)"; \
+	    failed=1; \
+	    continue; \
+	  fi; \
+	  for run in $(UNIT_WINDOW_RUNS); do \
+	    $$dir/Vgbx_rx_window_tb +test=$$run > $$dir/$$run.log 2>&1; \
+	    grep -E '^FIGURE|^BENCH' $$dir/$$run.log | sed "s/^/COMPACT_BLOCKS = $$size $$run: /"; \
+	    grep -q '^BENCH PASS' $$dir/$$run.log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# A window of four must either lose nothing on the receive runs or be
+# refused at elaboration with a message that names COMPACT_BLOCKS.
+unit-window-small: $(SIM_CELLS)
+	dir=$(UNIT_BUILD)/window4; \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	(cd $(UNIT_ROOT) && $(UNIT_VERILATOR) --top-module gbx_rx_window_tb -GCOMPACT_BLOCKS=4 \
+	  --Mdir $$dir $(UNIT_WINDOW_FILES)) > $$dir/build.log 2>&1; \
+	status=$$?; \
+	if grep -E '^%Error-USER(ERROR|FATAL):.*COMPACT_BLOCKS' $$dir/build.log; then \
+	  echo "COMPACT_BLOCKS = 4: refused at elaboration"; \
+	  exit 0; \
+	fi; \
+	if [ $$status -ne 0 ]; then \
+	  echo "COMPACT_BLOCKS = 4: build failed with no elaboration check ($$dir/build.log)"; \
+	  exit 1; \
+	fi; \
+	failed=0; \
+	for run in $(UNIT_WINDOW_RUNS); do \
+	  $$dir/Vgbx_rx_window_tb +test=$$run > $$dir/$$run.log 2>&1; \
+	  grep -E '^FIGURE|^BENCH' $$dir/$$run.log | sed "s/^/COMPACT_BLOCKS = 4 $$run: /"; \
+	  grep -q '^BENCH PASS' $$dir/$$run.log || failed=1; \
+	done; \
+	exit $$failed
+
+# the counter copy through AHB and port resets at the real clock periods
+unit-sts: $(SIM_CELLS)
+	dir=$(UNIT_BUILD)/sts; \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	(cd $(UNIT_ROOT) && $(UNIT_VERILATOR) --top-module gbx_sts_tb --Mdir $$dir $(UNIT_STS_FILES)) \
+	  > $$dir/build.log 2>&1 || { echo "gbx_sts: build failed ($$dir/build.log)"; exit 1; }; \
+	$$dir/Vgbx_sts_tb > $$dir/run.log 2>&1; \
+	grep -E '^FIGURE|^BENCH' $$dir/run.log | sed "s/^/gbx_sts: /"; \
+	grep -q '^BENCH PASS' $$dir/run.log
+
+# each patch puts a mended fault back into a copy of the RTL, and the unit
+# bench beside it must then fail
+UNIT_FAULTS = rx_window_lone_first:unit-window copy_ack_reset:unit-sts
+
+.PHONY: unit-faults
+
+unit-faults: $(SIM_CELLS)
+	for fault in $(UNIT_FAULTS); do \
+	  patch=$${fault%:*}; target=$${fault#*:}; \
+	  dir=$(UNIT_BUILD)/fault_$$patch; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  cp -r $(UNIT_ROOT)/rtl $$dir/; \
+	  (cd $$dir && patch -s -p1 < $(UNIT_ROOT)/tests/cases/$$patch.patch) || exit 1; \
+	  if $(MAKE) --no-print-directory $$target UNIT_RTL=$$dir/rtl UNIT_BUILD=$$dir UNIT_WINDOW_SIZES=6 \
+	    > $$dir/make.log 2>&1; then \
+	    echo "$$patch: $$target passed, but must fail"; \
+	    exit 1; \
+	  fi; \
+	  grep -E 'BENCH (PASS|FAIL)$$' $$dir/make.log | sed "s/^/$$patch: /"; \
+	  grep -q 'BENCH FAIL' $$dir/make.log || exit 1; \
+	done
