@@ -1,5 +1,5 @@
 module gbx_port #(
-  parameter int COMPACT_BLOCKS = 6
+  parameter int COMPACT_BLOCKS = 7
 ) (
   input  logic [513:0] lane_rx_data,
   input  logic [1:0]   lane_rx_valid,

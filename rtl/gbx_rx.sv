@@ -1,5 +1,5 @@
 module gbx_rx #(
-  parameter int COMPACT_BLOCKS = 6
+  parameter int COMPACT_BLOCKS = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,

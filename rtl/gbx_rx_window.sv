@@ -1,5 +1,5 @@
 module gbx_rx_window #(
-  parameter int COMPACT_BLOCKS = 6
+  parameter int COMPACT_BLOCKS = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,10 +24,10 @@ module gbx_rx_window #(
 
   localparam int SLOTS = COMPACT_BLOCKS;
 
-  // Four or five slots lose blocks at line rate with credits available, and
-  // ranks and sub-port counts are three bits wide.
-  if (COMPACT_BLOCKS < 6 || COMPACT_BLOCKS > 7) begin : g_size
-    $fatal(1, "COMPACT_BLOCKS is %0d, only 6 and 7 are supported", COMPACT_BLOCKS);
+  // Six slots or fewer lose blocks within the lane bounds with credits
+  // available, and ranks and sub-port counts are three bits wide.
+  if (COMPACT_BLOCKS != 7) begin : g_size
+    $fatal(1, "COMPACT_BLOCKS is %0d, only 7 is supported", COMPACT_BLOCKS);
   end
 
   // slot state

@@ -10,7 +10,7 @@ UNIT_VERILATOR = verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns
 UNIT_WINDOW_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/gbx_rx_window.sv tb/gbx_rx_window_tb.sv
 UNIT_STS_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/lib/gbx_sync.sv $(UNIT_RTL)/gbx_sts.sv \
   tb/gbx_sts_tb.sv
-UNIT_WINDOW_SIZES ?= 6 7
+UNIT_WINDOW_SIZES ?= 7
 UNIT_WINDOW_RUNS = odd_blocks short_packets stress
 
 .PHONY: unit unit-window unit-window-small unit-sts
@@ -88,7 +88,7 @@ unit-faults: $(SIM_CELLS)
 	  mkdir -p $$dir; \
 	  cp -r $(UNIT_ROOT)/rtl $$dir/; \
 	  (cd $$dir && patch -s -p1 < $(UNIT_ROOT)/tests/cases/$$patch.patch) || exit 1; \
-	  if $(MAKE) --no-print-directory $$target UNIT_RTL=$$dir/rtl UNIT_BUILD=$$dir UNIT_WINDOW_SIZES=6 \
+	  if $(MAKE) --no-print-directory $$target UNIT_RTL=$$dir/rtl UNIT_BUILD=$$dir UNIT_WINDOW_SIZES=7 \
 	    > $$dir/make.log 2>&1; then \
 	    echo "$$patch: $$target passed, but must fail"; \
 	    exit 1; \
