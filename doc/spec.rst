@@ -43,9 +43,10 @@ four times. The top holds what the four ports share.
 The block was planned at 24,000 cells for the partition and 18,000 for the
 top. Those figures were estimates, and the measured counts below replace
 them. The design was neither padded nor cut to reach the estimates. The
-partition was measured with the compaction window depth ``COMPACT_BLOCKS``
-at 6, its default, which is the parameter that moves the partition's size
-most (6 and 7 accepted). Macros, taps, fillers and decaps are not counted.
+partition of run port-13 was measured with the compaction window depth
+``COMPACT_BLOCKS`` at 6, the parameter that moves the partition's size most.
+The window now has 7 blocks, the only size accepted (section Receive
+pipeline). Macros, taps, fillers and decaps are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -265,17 +266,23 @@ each sub-port holds a start block that waits for its terminate, and the cycle
 that brings a terminate and the next start also sends the pair that the
 terminate completes. A slot that empties in a cycle takes a new block in the
 same cycle. Windows of 4 and 5 blocks lose blocks in this case with credits
-available and are refused at elaboration, as are 8 and more, because ranks
-and sub-port counts are three bits wide.
+available.
 
 Bursts decide the rest. Under the per-sub-port bound alone, four 100G
 sub-ports that run ahead of their rates together with three-block packets
 (two beats for three blocks) make any window of this pipeline hold 8 blocks
 or more. The interface therefore also bounds the port as a whole to
-1.47n + 2 blocks over any n cycles, so that at most one sub-port at a time
-runs ahead. Within both bounds, windows of 6 and 7 blocks lost no block in
-the random stress of every breakout with credits always available, at most 5
-blocks being held at once. That is stress evidence, not a proof.
+1.47n + 2 blocks over any n cycles. Within both bounds a window of 6 still
+loses a block: a bounded search found a 4x100G input in which error blocks
+stand in for terminates, so that their blocks wait for the next start while
+ten blocks arrive in six cycles, and a block is dropped nine cycles after
+reset. A window of 7 lost no block in the bounded search to 9 cycles at
+4x100G, 11 at 2x200G and 18 at 1x400G, nor in a random stress of every
+breakout (40 seeds of 200,000 cycles each, error blocks in up to 20% of the
+positions), but it was full in both. That is evidence, not a proof.
+``COMPACT_BLOCKS`` is therefore 7, and any other value is refused at
+elaboration. Ranks and sub-port counts are three bits wide, which also rules
+out 8 and more.
 
 Transmit pipeline
 -----------------
