@@ -161,7 +161,8 @@ flat-timing:
 # the capture constraints time the paths between the clk_fab and clk_port
 # domains; the fault run declares the two test clocks exclusive and must fail
 CAPTURE_TOP_ODB ?= $(TOP_RESULTS)/1_synth.odb
-CAPTURE_PATHS = CAPTURE_TOP_ODB=$(CAPTURE_TOP_ODB) CAPTURE_PORT_LIB=$(PORT_ABSTRACT)/gbx_port_slow.lib \
+CAPTURE_PORT_LIB ?= $(PORT_BUILD)/abstract/gbx_port_slow.lib
+CAPTURE_PATHS = CAPTURE_TOP_ODB=$(CAPTURE_TOP_ODB) CAPTURE_PORT_LIB=$(CAPTURE_PORT_LIB) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_splash -threads 1 scripts/capture_paths.tcl
 
 capture-paths: | $(CAPTURE_TOP_ODB)

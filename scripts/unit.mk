@@ -11,13 +11,13 @@ UNIT_WINDOW_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/g
 UNIT_STS_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/lib/gbx_sync.sv $(UNIT_RTL)/gbx_sts.sv \
   tb/gbx_sts_tb.sv
 UNIT_WINDOW_SIZES ?= 7
-UNIT_WINDOW_RUNS = odd_blocks short_packets stress
+UNIT_WINDOW_RUNS = odd_blocks short_packets error_blocks stress
 
 .PHONY: unit unit-window unit-window-small unit-sts
 
 unit: unit-window unit-sts
 
-# every accepted window size on the three receive runs
+# every accepted window size on the four receive runs
 unit-window: $(SIM_CELLS)
 	failed=0; \
 	for size in $(UNIT_WINDOW_SIZES); do \
@@ -74,25 +74,31 @@ unit-sts: $(SIM_CELLS)
 	grep -E '^FIGURE|^BENCH' $$dir/run.log | sed "s/^/gbx_sts: /"; \
 	grep -q '^BENCH PASS' $$dir/run.log
 
-# each patch puts a mended fault back into a copy of the RTL, and the unit
-# bench beside it must then fail
-UNIT_FAULTS = rx_window_lone_first:unit-window copy_ack_reset:unit-sts
+# Each patch puts a mended fault back into a copy of the RTL, and the unit
+# bench beside it must then fail. An entry is patch:target, optionally
+# followed by the window size to build (7 when left out) and a run that must
+# be among the failures.
+UNIT_FAULTS = rx_window_lone_first:unit-window:7 window_six_blocks:unit-window:6:error_blocks copy_ack_reset:unit-sts
 
 .PHONY: unit-faults
 
 unit-faults: $(SIM_CELLS)
 	for fault in $(UNIT_FAULTS); do \
-	  patch=$${fault%:*}; target=$${fault#*:}; \
+	  set -- $$(echo $$fault | tr : ' '); \
+	  patch=$$1; target=$$2; size=$${3:-7}; run=$$4; \
 	  dir=$(UNIT_BUILD)/fault_$$patch; \
 	  rm -rf $$dir; \
 	  mkdir -p $$dir; \
 	  cp -r $(UNIT_ROOT)/rtl $$dir/; \
 	  (cd $$dir && patch -s -p1 < $(UNIT_ROOT)/tests/cases/$$patch.patch) || exit 1; \
-	  if $(MAKE) --no-print-directory $$target UNIT_RTL=$$dir/rtl UNIT_BUILD=$$dir UNIT_WINDOW_SIZES=7 \
+	  if $(MAKE) --no-print-directory $$target UNIT_RTL=$$dir/rtl UNIT_BUILD=$$dir UNIT_WINDOW_SIZES=$$size \
 	    > $$dir/make.log 2>&1; then \
 	    echo "$$patch: $$target passed, but must fail"; \
 	    exit 1; \
 	  fi; \
 	  grep -E 'BENCH (PASS|FAIL)$$' $$dir/make.log | sed "s/^/$$patch: /"; \
-	  grep -q 'BENCH FAIL' $$dir/make.log || exit 1; \
+	  if ! grep -q "$$run: BENCH FAIL$$" $$dir/make.log; then \
+	    echo "$$patch: no failure$${run:+ of $$run} in $$target"; \
+	    exit 1; \
+	  fi; \
 	done

@@ -3,13 +3,19 @@ module gbx_rx_window_tb;
   timeunit 1ns;
   timeprecision 100fs;
 
-  parameter int COMPACT_BLOCKS = 6;
+  parameter int COMPACT_BLOCKS = 7;
 
   // Cycle table of the receive pipeline: the window's input is the stripper
   // register (cycle 2) and its beat register feeds the output register, so
   // the pin-to-pin bound of 7 cycles leaves 4 from input to beat.
   localparam int LATENCY_BOUND = 4;
   localparam int CREDITS_HELD = 190;
+
+  // lane bounds in ten-thousandths of a block
+  localparam int BLOCK = 10000;
+  localparam int PORT_RATE = 14700;
+  localparam int PORT_DEPTH = 20000;
+  localparam int SUB_DEPTH = 40000;
 
   typedef enum logic [1:0] {DATA, START, TERMINATE, ERROR} kind_t;
 
@@ -71,6 +77,7 @@ module gbx_rx_window_tb;
   block_t pending [4][$];
   int     next_index [4];
   int     packet_count [4];
+  bit     packet_closed [4];
   int     cycle;
   int     credits;
   int     errors;
@@ -86,11 +93,15 @@ module gbx_rx_window_tb;
   int     bounded_checked;
   int     worst_bounded;
   int     worst_latency;
-  real    rate_share;
-  real    excess [4];
-  real    port_excess;
-  real    worst_excess;
-  real    worst_port_excess;
+  int     worst_occupancy;
+  int     sub_rate;
+  int     sub_tokens [4];
+  int     port_tokens;
+  int     worst_excess;
+  int     worst_port_excess;
+  int     error_blocks;
+  int     error_for_start;
+  int     error_for_terminate;
   int     trace_from = -1;
   int     trace_to = -1;
 
@@ -234,25 +245,33 @@ module gbx_rx_window_tb;
   endfunction
 
   // The stimulus itself must keep to the lane's bounds: over any n cycles a
-  // sub-port presents at most 2fn + 4 blocks and the port 1.47n + 2. The
-  // excess of the worst window ending in this cycle is carried from the last.
+  // sub-port presents at most 2fn + 4 blocks and the port 1.47n + 2. Each
+  // bound is a token bucket that holds at most depth + rate, starts full and
+  // gains its rate before every cycle. It runs dry exactly when some run of
+  // cycles ending here breaks the bound, and depth less its content is the
+  // excess of the worst such run.
   function automatic void check_rate(int sub, logic [1:0] keep);
-    port_excess = ((port_excess > 0.0) ? port_excess : 0.0) + real'(int'(keep[0]) + int'(keep[1])) - 1.47;
-    if (port_excess > worst_port_excess) begin
-      worst_port_excess = port_excess;
+    int count;
+    count = int'(keep[0]) + int'(keep[1]);
+    port_tokens = ((port_tokens < PORT_DEPTH) ? port_tokens + PORT_RATE : PORT_DEPTH + PORT_RATE) - count * BLOCK;
+    if (PORT_DEPTH - port_tokens > worst_port_excess) begin
+      worst_port_excess = PORT_DEPTH - port_tokens;
     end
-    if (port_excess > 2.0 + 1.0e-6) begin
-      fail($sformatf("stimulus breaks the port bound: %0.2f blocks over 1.47n", port_excess));
+    if (port_tokens < 0) begin
+      fail($sformatf("stimulus breaks the port bound: %0.4f blocks over 1.47n",
+                     real'(PORT_DEPTH - port_tokens) / BLOCK));
     end
     for (int s = 0; s < 4; s++) begin
-      int count;
-      count = (s == sub) ? int'(keep[0]) + int'(keep[1]) : 0;
-      excess[s] = ((excess[s] > 0.0) ? excess[s] : 0.0) + real'(count) - 2.0 * rate_share;
-      if (excess[s] > worst_excess) begin
-        worst_excess = excess[s];
+      sub_tokens[s] = (sub_tokens[s] < SUB_DEPTH) ? sub_tokens[s] + sub_rate : SUB_DEPTH + sub_rate;
+      if (s == sub) begin
+        sub_tokens[s] -= count * BLOCK;
       end
-      if (excess[s] > 4.0 + 1.0e-6) begin
-        fail($sformatf("stimulus breaks the sub-port bound: sub-port %0d is %0.2f blocks over 2fn", s, excess[s]));
+      if (SUB_DEPTH - sub_tokens[s] > worst_excess) begin
+        worst_excess = SUB_DEPTH - sub_tokens[s];
+      end
+      if (sub_tokens[s] < 0) begin
+        fail($sformatf("stimulus breaks the sub-port bound: sub-port %0d is %0.4f blocks over 2fn",
+                       s, real'(SUB_DEPTH - sub_tokens[s]) / BLOCK));
       end
     end
   endfunction
@@ -267,6 +286,9 @@ module gbx_rx_window_tb;
     @(negedge clk);
     cycle++;
     check_beat();
+    if ($countones(dut.slot_valid) > worst_occupancy) begin
+      worst_occupancy = $countones(dut.slot_valid);
+    end
 
     total = 0;
     foreach (pending[t]) begin
@@ -283,8 +305,13 @@ module gbx_rx_window_tb;
       in_terminate[i] = 1'b0;
       in_error[i] = 1'b0;
       if (keep[i]) begin
-        if (kind[i] == START) begin
+        // a start or the block after a terminate opens the next packet
+        if (kind[i] == START || packet_closed[sub]) begin
           packet_count[sub]++;
+        end
+        packet_closed[sub] = (kind[i] == TERMINATE);
+        if (kind[i] == ERROR) begin
+          error_blocks++;
         end
         b.sub = sub;
         b.index = next_index[sub]++;
@@ -345,7 +372,7 @@ module gbx_rx_window_tb;
 
   // odd blocks of three sub-ports at about 0.6 of the 100G rate, period 18
   task automatic run_odd_blocks(int periods);
-    rate_share = 0.735 / 4.0;
+    sub_rate = PORT_RATE / 4;
     // open the packets of sub-ports 0, 2 and 3
     idle(12);
     step(0, 2'b10, DATA, START);
@@ -383,7 +410,7 @@ module gbx_rx_window_tb;
     real due;
     int  turn;
     bit  open [4];
-    rate_share = 0.735 / 4.0;
+    sub_rate = PORT_RATE / 4;
     due = 0.0;
     turn = 0;
     for (int c = 0; c < cycles; c++) begin
@@ -408,54 +435,110 @@ module gbx_rx_window_tb;
     drain("short packets");
   endtask
 
+  // Nine lane cycles at 4x100G, within both bounds, that overfill a window of
+  // six blocks. Error blocks stand in for starts and terminates, and one in
+  // place of a terminate ends no beat, so its block waits for the next start
+  // while ten blocks arrive in six cycles. Rows are lane cycles after reset,
+  // and the input and stripper registers put each row on the window's inputs
+  // two cycles later.
+  task automatic run_error_blocks();
+    string rows [9] = '{
+      "0 3 E -",
+      "1 0 E -",
+      "2 1 E -",
+      "3 3 T S",
+      "4 2 E -",
+      "5 0 - E",
+      "6 1 T E",
+      "7 0 S D",
+      "8 0 D D"
+    };
+    int         lane_cycle [9];
+    int         sub [9];
+    logic [1:0] keep [9];
+    kind_t      kind [9][2];
+
+    foreach (rows[r]) begin
+      string name [2];
+      if ($sscanf(rows[r], "%d %d %s %s", lane_cycle[r], sub[r], name[0], name[1]) != 4) begin
+        fail($sformatf("row %0d of the error block table does not read", r));
+      end
+      for (int i = 0; i < 2; i++) begin
+        keep[r][i] = (name[i] != "-");
+        kind[r][i] = (name[i] == "S") ? START : (name[i] == "T") ? TERMINATE : (name[i] == "E") ? ERROR : DATA;
+      end
+    end
+
+    sub_rate = PORT_RATE / 4;
+    for (int c = 0, r = 0; r < 9; c++) begin
+      if (c == lane_cycle[r] + 2) begin
+        step(sub[r], keep[r], kind[r][0], kind[r][1]);
+        r++;
+      end else begin
+        idle(1);
+      end
+    end
+    drain("error blocks");
+  endtask
+
   // Random legal traffic of one breakout. Each sub-port draws a rate for
   // every phase, and some phases are sparse so that lone blocks meet an empty
-  // window. A cycle presents up to as many blocks as both bounds allow, counted
-  // from the excess of the worst window ending in the last cycle, so bursts
-  // reach the bounds.
-  task automatic run_stress(int breakout, int cycles);
+  // window. Token buckets at that rate, kept apart from the bench's own check,
+  // let a cycle present as many blocks as both bounds allow, so bursts reach
+  // them. In each phase error blocks stand in for none, 5% or 20% of the
+  // starts, data and terminates, unless error_fixed sets the percentage.
+  task automatic run_stress(int breakout, int cycles, int error_fixed);
     int    subs;
-    real   share;
-    real   rate [4];
-    real   backlog [4];
-    real   port_backlog;
-    real   room [4];
-    real   port_room;
+    int    pace_rate [4];
+    int    pace [4];
+    int    port_pace;
+    int    error_percent;
     int    left [4];
     bit    open [4];
     int    phase_end;
     bit    closing;
     int    best;
-    real   most;
+    int    most;
     int    count;
     int    position;
+    kind_t role;
     kind_t kind [2];
 
     subs = (breakout == 0) ? 1 : (breakout == 1) ? 2 : 4;
-    share = 0.735 / real'(subs);
-    rate_share = share;
+    sub_rate = PORT_RATE / subs;
     for (int s = 0; s < 4; s++) begin
-      rate[s] = 1.0;
-      backlog[s] = 0.0;
+      pace_rate[s] = sub_rate;
+      pace[s] = SUB_DEPTH + sub_rate;
       left[s] = 0;
       open[s] = 1'b0;
     end
-    port_backlog = 0.0;
+    port_pace = PORT_DEPTH + PORT_RATE;
+    error_percent = 0;
     phase_end = 0;
     closing = 1'b0;
 
     for (int c = 0; c < cycles || closing; c++) begin
       if (c == phase_end) begin
         int mode;
+        int permille;
         mode = $urandom_range(9);
         for (int s = 0; s < subs; s++) begin
           if (mode < 5) begin
-            rate[s] = 1.0;
+            permille = 1000;
           end else if (mode < 8) begin
-            rate[s] = 0.2 + 0.8 * real'($urandom_range(100)) / 100.0;
+            permille = 200 + 8 * $urandom_range(100);
           end else begin
-            rate[s] = 0.02 + 0.1 * real'($urandom_range(100)) / 100.0;
+            permille = 20 + $urandom_range(100);
           end
+          pace_rate[s] = sub_rate * permille / 1000;
+        end
+        case ($urandom_range(2))
+          0:       error_percent = 0;
+          1:       error_percent = 5;
+          default: error_percent = 20;
+        endcase
+        if (error_fixed >= 0) begin
+          error_percent = error_fixed;
         end
         phase_end = c + 100 + $urandom_range(700);
       end
@@ -463,34 +546,35 @@ module gbx_rx_window_tb;
         closing = 1'b1;
       end
 
+      // refill, capped at depth + rate
       for (int s = 0; s < subs; s++) begin
-        room[s] = 4.0 + 2.0 * share * rate[s] - backlog[s];
+        pace[s] = (pace[s] < SUB_DEPTH) ? pace[s] + pace_rate[s] : SUB_DEPTH + pace_rate[s];
       end
-      port_room = 2.0 + 1.47 - port_backlog;
+      port_pace = (port_pace < PORT_DEPTH) ? port_pace + PORT_RATE : PORT_DEPTH + PORT_RATE;
 
       // the sub-port with the most room, or one at random; only open packets
       // go on once the run is closing
       best = -1;
-      most = 0.0;
+      most = 0;
       if (!closing && $urandom_range(3) == 0) begin
         int s;
         s = $urandom_range(subs - 1);
-        if (room[s] >= 1.0) begin
+        if (pace[s] >= BLOCK) begin
           best = s;
         end
       end
       if (best < 0) begin
         for (int s = 0; s < subs; s++) begin
-          if (room[s] >= 1.0 && room[s] > most && (open[s] || !closing)) begin
+          if (pace[s] >= BLOCK && pace[s] > most && (open[s] || !closing)) begin
             best = s;
-            most = room[s];
+            most = pace[s];
           end
         end
       end
 
       count = 0;
-      if (best >= 0 && port_room >= 1.0) begin
-        count = (room[best] >= 2.0 && port_room >= 2.0 && $urandom_range(4) != 0) ? 2 : 1;
+      if (best >= 0 && port_pace >= BLOCK) begin
+        count = (pace[best] >= 2 * BLOCK && port_pace >= 2 * BLOCK && $urandom_range(4) != 0) ? 2 : 1;
         for (int i = 0; i < count; i++) begin
           if (!open[best]) begin
             if (closing) begin
@@ -499,17 +583,25 @@ module gbx_rx_window_tb;
             end
             left[best] = 2 + $urandom_range(7);
             open[best] = 1'b1;
-            kind[i] = START;
+            role = START;
           end else if (left[best] == 1) begin
-            kind[i] = TERMINATE;
+            role = TERMINATE;
           end else begin
-            kind[i] = ($urandom_range(19) == 0) ? ERROR : DATA;
+            role = DATA;
           end
           left[best]--;
           if (left[best] == 0) begin
             open[best] = 1'b0;
           end
+          kind[i] = role;
+          if ($urandom_range(99) < error_percent) begin
+            kind[i] = ERROR;
+            error_for_start += int'(role == START);
+            error_for_terminate += int'(role == TERMINATE);
+          end
         end
+        pace[best] -= count * BLOCK;
+        port_pace -= count * BLOCK;
       end
 
       if (count == 2) begin
@@ -519,17 +611,6 @@ module gbx_rx_window_tb;
         step(best, position ? 2'b10 : 2'b01, position ? DATA : kind[0], kind[0]);
       end else begin
         idle(1);
-      end
-
-      for (int s = 0; s < subs; s++) begin
-        backlog[s] += real'((s == best) ? count : 0) - 2.0 * share * rate[s];
-        if (backlog[s] < 0.0) begin
-          backlog[s] = 0.0;
-        end
-      end
-      port_backlog += real'(count) - 1.47;
-      if (port_backlog < 0.0) begin
-        port_backlog = 0.0;
       end
 
       if (closing) begin
@@ -546,6 +627,7 @@ module gbx_rx_window_tb;
     string test;
     int    seed;
     int    cycles;
+    int    error_fixed;
     int    runs;
 
     if (!$value$plusargs("test=%s", test)) begin
@@ -557,10 +639,19 @@ module gbx_rx_window_tb;
     if (!$value$plusargs("cycles=%d", cycles)) begin
       cycles = 40000;
     end
+    if (!$value$plusargs("error_percent=%d", error_fixed)) begin
+      error_fixed = -1;
+    end
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($urandom(seed));
     credits = CREDITS_HELD;
+
+    // buckets start full, at the cap of the first run
+    for (int s = 0; s < 4; s++) begin
+      sub_tokens[s] = SUB_DEPTH + PORT_RATE;
+    end
+    port_tokens = PORT_DEPTH + PORT_RATE;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -575,12 +666,20 @@ module gbx_rx_window_tb;
       run_short_packets(cycles);
       runs++;
     end
+    if (test == "error_blocks") begin
+      run_error_blocks();
+      runs++;
+    end
     if (test == "stress") begin
       for (int breakout = 0; breakout < 3; breakout++) begin
-        run_stress(breakout, cycles);
+        run_stress(breakout, cycles, error_fixed);
       end
       if (lone_checked == 0) begin
         fail("no lone block met an empty window, so the latency bound was never checked");
+      end
+      if (error_fixed != 0 && (error_for_start == 0 || error_for_terminate == 0)) begin
+        fail($sformatf("error blocks stood in for %0d starts and %0d terminates, both must occur",
+                       error_for_start, error_for_terminate));
       end
       runs++;
     end
@@ -602,7 +701,13 @@ module gbx_rx_window_tb;
     $display("FIGURE drops %0d", drops);
     $display("FIGURE blocks_lost %0d", lost);
     $display("FIGURE latency_worst %0d", worst_latency);
-    $display("FIGURE rate_excess_worst %0.2f of 4 a sub-port, %0.2f of 2 the port", worst_excess, worst_port_excess);
+    $display("FIGURE occupancy_worst %0d of %0d", worst_occupancy, COMPACT_BLOCKS);
+    $display("FIGURE error_blocks %0d of %0d", error_blocks, blocks_in);
+    if (test == "stress") begin
+      $display("FIGURE error_blocks_for %0d starts, %0d terminates", error_for_start, error_for_terminate);
+    end
+    $display("FIGURE rate_excess_worst %0.4f of 4 a sub-port, %0.4f of 2 the port",
+             real'(worst_excess) / BLOCK, real'(worst_port_excess) / BLOCK);
     $display("FIGURE latency_bounded_worst %0d of %0d, %0d blocks held to it, %0d of them alone",
              worst_bounded, LATENCY_BOUND, bounded_checked, lone_checked);
     if (errors != 0) begin
