@@ -334,3 +334,15 @@ before global and detailed routing.
      -
      -
      - gbx_top_run14.rst
+   * - top-15
+     - ``gbx_top``
+     - tree step, with the clock multiplexer kept in place (rebuild from
+       the RTL of commit c4dc780)
+     - -103.6 before repair (SS, one corner), -27.3 after the tree step's
+       repair
+     - -243.7 (after repair)
+     - 1,286 endpoints, 1,594 hold buffers, met after repair
+     -
+     -
+     -
+     - gbx_top_run15.rst

@@ -66,7 +66,7 @@ the timing between a copy's registers and a unit's registers is set almost
 wholly by the two clocks: the copy's insertion delay from its Liberty view
 against the top's delay chains to the units. The balance is made at SS, and
 the top's long delay chains do not scale to FF as the copy's own tree does.
-The design review's finding R7 had named this cost. The refill data misses
+The design review's finding I7 had named this cost. The refill data misses
 setup by the same mismatch in the other direction. Neither is a wire problem,
 so the strip-crossing paths that failed in runs top-11 to top-13 are gone
 from the worst lists.

@@ -57,6 +57,26 @@ detailed_placement
 source $::env(FLOW_LEVEL)/static_nets.tcl
 repair_electrical "clock tree"
 
+# balance as the repair sees it
+# Legalizing and the electrical repair come after every measurement above,
+# so the copies' registers and the top's are compared once more here.
+estimate_parasitics -placement
+set target [block_register_arrival gbx_port clk_port $insertion]
+set ungated {}
+foreach iterm [clock_sinks_below [[ord::get_db_block] findNet clk_port_core]] {
+  set inst [$iterm getInst]
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set mean [mean_sink_arrival [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
+    if { $mean ne "" && abs($mean - $target) > 25 } {
+      puts "Clock tree: [$inst getName]'s registers at [format %.1f $mean] against the copies' [format %.1f $target]"
+    }
+  } elseif { ![[$inst getMaster] isBlock] } {
+    lappend ungated $iterm
+  }
+}
+puts "Clock tree: after the hooks, ungated clk_port registers at [format %.1f [mean_sink_arrival $ungated]]\
+  against the copies' [format %.1f $target]"
+
 # Repair here is functional only: with the scan enable free (run top-3) the
 # copies' scan inputs were held against tck's mean arrival at the top's raw
 # tck registers, 523 ps short of the copies' scan registers behind their
@@ -66,6 +86,9 @@ repair_electrical "clock tree"
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -clock clk_port -include_internal_latency -digits 1
+
+# the balanced tree before repair, for one-corner timing sessions
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 repair_timing_helper
 detailed_placement
 check_legal_placement

@@ -133,6 +133,21 @@ proc buffer_static_nets { } {
 # out of it, to be legalized again there. A net of more than 32 pins counts
 # only for its driver, which keeps the clock and scan enable nets out of the
 # loads' boxes.
+#
+# A cell that drives a clock net stays where the tree's hooks put it. Its
+# clock nets do not count here, so the buffers on its select or enable pin
+# alone would decide its place (the clk_port multiplexer once went 110 um
+# after the balance and made the top's registers 200 ps late at SS).
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc return_strays { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -196,7 +211,7 @@ proc return_strays { } {
   set worst 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE" } {
+    if { [$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE" || [drives_clock $inst] } {
       continue
     }
     set xs {}
