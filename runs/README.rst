@@ -336,13 +336,24 @@ before global and detailed routing.
      - gbx_top_run14.rst
    * - top-15
      - ``gbx_top``
-     - tree step, with the clock multiplexer kept in place (rebuild from
-       the RTL of commit c4dc780)
-     - -103.6 before repair (SS, one corner), -27.3 after the tree step's
-       repair
-     - -243.7 (after repair)
-     - 1,286 endpoints, 1,594 hold buffers, met after repair
-     -
+     - global route without repair, after the tree step with the clock
+       multiplexer kept in place (rebuild from the RTL of commit c4dc780)
+     - -27.3 after the tree step's repair; -346.6 at global route
+     - -133,445 (global route)
+     - met after the tree step (1,594 buffers); -70.3 at global route
+     - 4,935
      -
      -
      - gbx_top_run15.rst
+   * - port-14
+     - ``gbx_port``
+     - ECO hold round (window of 7 blocks, RTL of commit c4dc780); stopped
+       before its trim, finish and sign-off
+     - +7.8 (hold round's SS estimate)
+     - 0
+     - worst -9.7 before the hold round (capture, TT); +21.4 at SS after
+       it (estimate)
+     - 0
+     - 0 after the first route and both ECO rounds
+     -
+     - gbx_port_run14.rst

@@ -99,6 +99,23 @@ hold endpoints, mended with 1,594 hold buffers (run top-14: 6,636 endpoints,
 stopped on RSZ-0060 after 13,882). Its shift session ended at -6.8 ps
 against its 10 ps margin.
 
+Global route
+============
+
+Global route without its repair (``TOP_GRT_REPAIR=0``, 6 threads) finished
+with congestion::
+
+  Total          9921975       3333625           33.60%            22 / 12 / 4935
+  [INFO GRT-0018] Total wirelength: 2081533 um
+
+and read setup -346.6 ps at SS (TNS -133.4 ns) and hold -70.3 ps after the
+repeated balance. Of the 4,937 tracks of overflow in the congestion report,
+3,116 lie in two 25 um windows at the inner corners of the regions of units
+1 and 2, beside the pool pair's pin columns (x 200 to 225 um and 350 to 375
+um, y 125 to 150 um), on the units' spill data and refill entry nets, and
+most of the rest along the same columns above and below. The route is not
+usable as it stands, and its paths were not read further.
+
 Open
 ====
 
@@ -107,6 +124,7 @@ drives 518 bits through 663 ps of fanout to the copy's pin. The copy-to-unit
 hold left once both clocks agree (about 31 ps) is the cost that review row
 I7 did not price. The views carry only the latest clock-to-output arc while
 a copy's registers spread from 297 to 421 ps inside it at SS, so hold into
-the units reads optimistic at the top; only flat timing shows it. Global
-route was started and stopped in its first overflow passes. Not run:
-global route, detailed route, ECO, sign-off and flat timing.
+the units reads optimistic at the top; only flat timing shows it. The
+congestion at the inner corners of units 1 and 2 must be cleared before a
+detailed route. Not run: the global route's repair, detailed route, ECO,
+sign-off and flat timing.

@@ -15,57 +15,74 @@ project Tcl hooks: four copies of the hardened partition `gbx_port` and the top
 
 ![gbx_port routed](runs/gbx_port_final.png)
 
-The partition is signed off; the top is not. The partition is run port-13
-(runs/gbx_port_run13.rst, flow of commit cc1b0a8): two ECO rounds, then a
-hold round that lists the hold misses of every mode at SS, TT and FF and
-mends them at SS where setup allows, then a trim of the hold round's
-buffers whose endpoints missed SS setup once routed. Its whole sign-off
-run passed every timing item in every mode at every corner (setup +0.08
-ps, hold +8.4 ps at worst) and every other check, and ended SIGNOFF FAIL
-only because run port-12's pending row for slack no longer matched any
-miss; with the row removed the whole run, repeated on the same layout,
-ended **SIGNOFF PASS gbx_port** (28 checks passed).
-The top's layout of record is still run top-11 (runs/gbx_top_run11.rst,
-flow of commit c8286c1, signed off with the constraints of commit 74dea61):
-routed with 45 router markers left, finished to GDS, and its whole
-sign-off run in every mode at SS, TT and FF ended **SIGNOFF FAIL gbx_top**
-with 21 checks passing; setup (-254.9 ps at SS), capture-mode hold,
-clocks, slew, IR drop (3.62%), routing and LVS are open in
-signoff/pending. Runs top-12 and top-13 showed that placement settings do
-not mend the paths that cross most of the strip in one cycle, so the top
-now has a per-copy interface unit (`gbx_interface`, commit dd339e2) that
-registers every path between a copy and the pool, configuration and
-status, placed by region directly above its copy, with the pool's refill
-data passing a side register over the channels between copies; the copy
-is unchanged, and both benches, coverage and the mutants pass on it. Run
-top-14 (runs/gbx_top_run14.rst), the first layout with it, met setup at
-placement with no slew miss, but its tree step read -489.6 ps and 6,636
-hold endpoints on the now very short paths between the copies and the
-units, decided by the two ends' clocks, and its hold repair stopped
-(RSZ-0060); it has no route. Figures that name runs port-11, port-12 and
-top-5 to top-10 come from those runs, whose layouts are not in the cache
-any more. README figures below are from the commits they name; this
-README is at the commit that follows 64ad7e5.
+Neither level is signed off on the current RTL. The RTL of commit c4dc780
+mends five faults found after the last sign-off: the receive window sent a
+timed-out lone block while complete beats waited, so back-to-back two-block
+packets at 4x100G were dropped with credits held (complete beats now go
+first, and the window has 7 blocks, the only size that elaborates, after a
+bounded search found a legal input that drops a block from a window of 6);
+the first cycle with `fab_link_up` low could carry a receive beat and a
+transmit credit; both clock-domain copies (configuration and counters) could
+load from changing data after a reset of either domain; and the capture
+constraints left the paths between the `clk_fab` and `clk_port` domains
+untimed (commit 75e3b1a). Each mend has a test that fails on a patch putting
+the fault back (`make bench-faults`, `make unit-faults`,
+`make capture-paths-fault`).
+
+The last signed-off partition is run port-13 (runs/gbx_port_run13.rst, RTL
+of commit 8c1d5a7 with a window of 6 blocks, flow of commit cc1b0a8): its
+whole sign-off run ended **SIGNOFF PASS gbx_port** (28 checks, setup +0.08
+ps and hold +8.4 ps at worst in every mode at SS, TT and FF). The partition
+is being laid out again from the current RTL as run port-14
+(runs/gbx_port_run14.rst): synthesis 34,468 cells, first route and both ECO
+rounds routed with no marker, the hold round's repair in (setup +7.8 ps and
+hold +21.4 ps at SS on its estimate) and its route running when this README
+was written; its trim, finish and whole sign-off run have not run.
+The top has no routed layout from the current RTL. Its layout of record is still
+run top-11 (runs/gbx_top_run11.rst, RTL before the interface stage), whose
+whole sign-off run ended **SIGNOFF FAIL gbx_top** with 21 checks passing and
+setup (-254.9 ps at SS), capture-mode hold, clocks, slew, IR drop (3.62%),
+routing and LVS open in signoff/pending. Run top-14 (runs/gbx_top_run14.rst),
+the first layout with the per-copy interface units, stopped in its tree step
+on the very short paths between the copies and the units. Run top-15
+(runs/gbx_top_run15.rst), rebuilt from the current RTL to the tree step,
+found the cause: the electrical repair after the clock balance moved the
+`clk_port` multiplexer 110 um, so the top's registers came about 200 ps
+late at SS. With the multiplexer kept in place the tree step's repair met
+hold with 1,594 hold buffers (run top-14: stopped after 13,882) and ended
+at -27.3 ps setup. Its global route overflowed by 4,935 tracks, mostly at
+the inner corners of units 1 and 2 beside the pool pair, so the top has not
+been routed since run top-11. No layout of runs top-11 and top-14 is in
+the build cache on this machine, so the top's sign-off figures below come
+from those runs' records. This README is at the commit that follows
+f1a4494; CI passed on commit 8f22412 (17 of 17 steps), and the
+commits after it change the top's tree-step hooks, which CI does not reach,
+the run records and this README.
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
 ## Targets and results
 
-Figures are from the RTL of commit 8c1d5a7 (frozen). The partition's
-rows come from run port-13 and its whole sign-off run (flow of commit
-cc1b0a8) where they name it, and from earlier runs where they name those; the top's rows come from run top-11 and its whole sign-off run
-(commit 74dea61) where they name it, and from earlier runs where they
-name those. Figures that rest on the typical-only SRAM views are
-estimates.
+Bench, coverage and mutant figures are from the current RTL (commit
+c4dc780, CI of commit 8f22412). Layout and sign-off figures are from the RTL
+of commit 8c1d5a7: the partition's rows come from run port-13 and its whole
+sign-off run (flow of commit cc1b0a8) where they name it, and from earlier
+runs where they name those; the top's rows come from run top-11 and its
+whole sign-off run (commit 74dea61) where they name it, and from earlier
+runs where they name those. Figures that rest on the typical-only SRAM
+views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest over ports and directions | at least 0.99 beats a cycle | 1.00 | bench `+test=saturation` |
 | Receive latency without contention | at most 7 cycles | 7 | bench `+test=latency` |
 | Transmit latency without contention, once release is due | at most 9 cycles | 8 | bench `+test=latency` |
+| Receive blocks dropped with credits available, two-block packets at line rate | 0 | 0 at 4x100G, 2x200G and 1x400G (RX_DROPS reads 0); the window unit bench at 7 blocks: 0 in its four runs | bench `+test=rx_pairs`, `make unit` |
+| Receive beats and transmit credits with `fab_link_up` low | none | none in any run, a breakout change under full traffic in both directions included | bench `+test=reconfig` |
+| Counter copy after a snapshot change, through resets of either domain | no copy within two `clk_fab` cycles | closest 4,047 ps over 245 AHB and 70 port resets | `make unit` |
 | Transmit underruns in the peak-load run | 0 | 0 (transmit fill 51.7%, receive fill 70.6%) | bench `+test=workload` |
-| Coverage, lines / branches | at least 90% | partition 98.7 / 97.7%, top 98.8 / 98.2% | `make bench` |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, sign-off run port-7 |
+| Coverage, lines / branches | at least 90% | partition 98.9 / 98.1%, top 99.2 / 98.6% | `make bench`, CI of commit 8f22412 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, CI of commit 8f22412 |
 | Placed timing at SS, scan flops and clock gates in | within 5% of the period (-47 ps) | partition -1.16 ps (`clk_port`, ideal clocks); top -1.8 ps (ideal clocks at the top, the copies' views with their insertion delay) | runs port-3 (runs/gbx_port_place.rst) and top-11 (runs/gbx_top_run11.rst) |
 | Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 46,431 standard cells in the final layout, 6,528 of them hold buffers (`COMPACT_BLOCKS` = 6); sign-off size check passes | run port-13, sign-off run port-13 |
 | Top's own size | 18,000 planned, ceiling 36,000 | 22,391 after synthesis (sign-off's size check passes on it); 41,181 standard cells in the final layout, 1,541 of them the kit's hold buffers: over the ceiling (run top-10: 37,075); with the interface units 37,271 after synthesis and 59,937 placed (run top-14) | run top-11, sign-off run top-11, run top-14 |
@@ -93,14 +110,22 @@ outline at freeze is a partition die of 137.106 by 118.8 um (50.1%
 utilization at synthesis, counted with the macros) and a top die of 579.474
 by 241.38 um. The interface stage (commit dd339e2) is an RTL change after
 freeze, with run top-13's record and the review of the strip-crossing paths
-(doc/design_review.rst) as its reason; the partition's RTL is unchanged.
+(doc/design_review.rst) as its reason. Commits 0ee96f5 and c4dc780 change
+the RTL of both levels after freeze, each for a failing test: the receive
+window's arbitration and size, the outputs in the first cycle with
+`fab_link_up` low, and the configuration and counter handshakes through a
+reset. With a window of 7 blocks the partition synthesizes to 34,468 cells
+(run port-14; 32,455 with 6 in run port-13).
 
 ## Closed and open
 
 Closed: the interface specification, the specification with its floorplan,
 clocking and derivations, the review table, two Murphi models, the full RTL of
-both levels, the self-checking testbench with eleven runs passing at both
-levels (the refill run among them), coverage and the mutation bar at both
+both levels, the self-checking testbench with twelve runs passing at both
+levels (the refill run and the receive pairs run among them), the unit
+benches of the receive window and the counter copy, the fault patches that
+each mended fault must fail (`make bench-faults`, `make unit-faults`),
+coverage and the mutation bar at both
 levels, constraints for the modes `func`, `shift`, `mbist` and a capture
 scenario at both levels, both levels to GDS with whole sign-off runs in
 every mode (runs port-13 and top-11), the partition's sign-off (SIGNOFF
@@ -119,17 +144,38 @@ partition's input proof, flat timing and IR maps run on the final layouts
 of both levels, and the top's DRC, equivalence, crossings, structure,
 grid, power, gate-level bench, mutants and level check.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where a check misses:
 
+- Both levels on the current RTL: run port-14 (partition) stopped in its
+  ECO's hold round, before its finish and sign-off, and the top has been rebuilt from it only to its global
+  route (run top-15): after the tree step -27.3 ps setup on the units'
+  refill data into the copies, and at global route an overflow of 4,935
+  tracks at the inner corners of units 1 and 2. The top's sign-off rows
+  below are from run top-11, whose RTL had neither the interface stage nor
+  the mends of commits 0ee96f5 and c4dc780.
+- The receive window of 7 blocks rests on a bounded search (to 9, 11 and
+  18 cycles at 4x100G, 2x200G and 1x400G) and a random stress, not on a
+  proof, and it was full in both; a window of 6 drops a block in a legal
+  case with error blocks (the bench's run `error_blocks`).
+- A spill beat can wait up to 258 cycles for `pool_spill_ready` when the
+  pool serves refill reads first (interface specification, Partition
+  ports); a packet released at its last spilled beat at 1x400G needs that
+  beat after 186 to 253 cycles, so several ports refilling at once could
+  underrun. Found by reasoning and a pool simulation, not by the bench.
+- The allowance J = 6 leaves no whole cycle of margin at 1x400G from a 400G
+  source and at 2x200G from a 200G source (specification, Allowance J); the
+  shared bank read behind the second figure comes from a cycle model, not
+  from the bench.
 - Top, run top-11 (layout of record): setup -254.9 ps at SS, capture-mode
   hold -562.4 ps, 2,009 pins over the slew limit, clocks, static IR drop
   3.62% and 2.75% against 1.4% (estimates), 45 router markers with 3
   shorts (routing and LVS), flat timing (-517.5 ps at SS).
-- Top, run top-14 (interface units): stopped in the tree step's hold
-  repair; the clocks of the copies' registers and the units' registers
-  must be balanced at every corner before the run can go on to its global
-  route, route, the routed ECO (`make top-eco`, written and run through its
-  repair sessions on run top-11, its route not yet finished) and sign-off.
+- Top with the interface units: run top-14 stopped in the tree step's
+  hold repair; run top-15 found and mended the cause (the clock
+  multiplexer moved after the balance) and met hold at the tree step, and
+  it has still to go on to its global route, route, the routed ECO (`make
+  top-eco`, written and run through its repair sessions on run top-11, its
+  route not yet finished) and sign-off.
 - Static IR drop: sign-off's IR check misses 1.4% at every one of 14
   offsets of the bump array on run top-11 (`make ir-offsets`,
   runs/gbx_top_ir_offsets.rst); the grid's strap centres are mended and M8
@@ -160,8 +206,11 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition's flow through global placement and its abstract, the top through its floorplan and its first global placement (chains stitched), early constraint checks at both levels, the floorplan check and its bad inputs; prints `ci: N passed, N failed` |
+| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the unit benches and their faults, the capture path check and its fault, the partition's flow through global placement and its abstract, the top through its floorplan and its first global placement (chains stitched), early constraint checks at both levels, the floorplan check and its bad inputs; prints `ci: N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
+| `make unit`, `make unit-window-small`, `make unit-faults` | the unit benches of the receive window (at 7 blocks) and of the counter copy through resets at the real clock periods; a window of 4 must be refused at elaboration; each fault patch in tests/cases must make its bench fail |
+| `make bench-faults` | the top-level bench on copies of the RTL with a mended fault put back: `rx_pairs` must fail with the old window arbitration and `reconfig` with the old gating at the fall of `fab_link_up` (about ten minutes, outside CI) |
+| `make capture-paths`, `make capture-paths-fault` | on the top's synthesized database, the capture constraints time each path group between `clk_fab` and `clk_port`; with the two test clocks declared exclusive the check must fail |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
 | `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in two rounds on its extracted parasitics, one mode and corner a session, then in a hold round lists the hold misses of every mode at SS, TT and FF and mends them at SS where setup allows (`ECO_HOLD_FIX=0` leaves it out), and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial) |
@@ -179,7 +228,7 @@ folder.
 | `make port-input-proof`, `make port-input-proof-fault` | every functional input of the partition reaches only scan data inputs and clock gate enables, on the final partition database (the top's shift constraints cut the copies' functional inputs on it); the fault target must see it fail on a scan input fed from a functional input |
 | `make scan-enable-proof`, `make scan-enable-proof-fault` | every scan flop's SE and every copy's `test_scan_en` from the level's `test_scan_en` through buffers only, on the final databases; the fault target must see it fail on a rewired flop |
 | `make ir-spread`, `make ir-spread-fault` | the top's static IR drop with each copy's load spread along its M6 pin straps, on the finished top; the fault target, with the solver's three-point model of each copy, must exceed the limit and exit 1 |
-| `make signoff` | both levels to GDS, the whole sign-off run of both levels, then flat timing, the scan enable proof, the partition's input proof and their faults, the IR maps, the spread-load IR check and its fault, the netlist simulations and the floorplan check |
+| `make signoff` | both levels to GDS, the whole sign-off run of both levels, then flat timing, the scan enable proof, the partition's input proof and the capture path check and their faults, the IR maps, the spread-load IR check and its fault, the netlist simulations, the floorplan check, the IR offsets, the cell makeup, the refill margin, the bench and unit faults and the hand-off |
 
 ## Layout
 
