@@ -165,7 +165,8 @@ it, on the estimate: setup +7.8 ps and hold +21.4 ps at SS.
 State at this record
 ====================
 
-The hold round's route was running when this record was written; the trim,
+The hold round's route left one marker (two nets) in its first attempt,
+and its second attempt was running when this record was written; the trim,
 the finishing stage, the views and the whole sign-off run had not run. The
 run's databases stay in the build folder (5_4_eco_2.odb is round 2's routed
 result), and ``make port-eco ECO_START=5_4_eco_2.odb ECO_ROUNDS=`` would
