@@ -87,65 +87,65 @@ $(TOP_RESULTS)/5_route.odb:
 # and 5.4 GB a session. Its route of 5,276 touched nets around 49,159 kept
 # ones held 21 to 25 GB at 8 threads, and its first pass took 20 minutes and
 # left 93,865 markers (the first route's own first pass: 14,654).
-ECO_ROUNDS ?= 1 2
-# the routed database the first of ECO_ROUNDS starts from (a later round's
-# result, with ECO_ROUNDS naming the rounds after it, continues a stopped ECO)
-ECO_START ?= 5_route_first.odb
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
-ECO_SLEW_MARGIN ?= 10
-ECO_TRIM_SETUP_LIMIT ?= 50
-ECO_ROUTE_PASSES ?= 20
-ECO_ROUTE_ATTEMPTS ?= 4
-ECO_ROUTE_THREADS ?= $(FLOW_THREADS)
+TOP_ECO_ROUNDS ?= 1 2
+# the routed database the first of TOP_ECO_ROUNDS starts from (a later round's
+# result, with TOP_ECO_ROUNDS naming the rounds after it, continues a stopped ECO)
+TOP_ECO_START ?= 5_route_first.odb
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_SLEW_MARGIN ?= 10
+TOP_ECO_TRIM_SETUP_LIMIT ?= 50
+TOP_ECO_ROUTE_PASSES ?= 20
+TOP_ECO_ROUTE_ATTEMPTS ?= 4
+TOP_ECO_ROUTE_THREADS ?= $(FLOW_THREADS)
 
 # Capture is left out of the repair sessions and the hold lists. Its hold
 # misses at the top (run top-11: -562.4 ps at SS and -369.2 ps at FF on about
 # 4,360 endpoints, the lane inputs into the copies) come from the port
 # budgets' reference in capture, and hold buffers for them would sit on the
 # same lane paths that func times at clk_port.
-ECO_SESSIONS ?= trim:slow+fast func:slow shift:slow mbist:slow func:fast shift:fast mbist:fast
+TOP_ECO_SESSIONS ?= trim:slow+fast func:slow shift:slow mbist:slow func:fast shift:fast mbist:fast
 # the last round repairs at FF first and ends with the SS sessions, as the
 # partition's does
-ECO_LAST_SESSIONS ?= trim:slow+fast func:fast shift:fast mbist:fast mbist:slow shift:slow func:slow
+TOP_ECO_LAST_SESSIONS ?= trim:slow+fast func:fast shift:fast mbist:fast mbist:slow shift:slow func:slow
 
 # A copy has 3,270 pins, so the route step does not route every net of a
 # copy that one touched net reaches (ECO_MACRO_NETS=0); a pin without access
 # point still brings its net into the next attempt. The level's TT corner
 # would read the copies' SS view (ADDITIONAL_LIBS), so the hold lists at TT
 # get the typical view here.
-ECO_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_port/eco.tcl \
+TOP_ECO_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_port/eco.tcl \
   PORT_CONSTRAINTS=$(TOP_ROOT)/constraints/gbx_top ECO_MACRO_NETS=0 \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(POOL_LIBS) $$(PORT_ABSTRACT)/gbx_port_typical.lib' \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_TRIM_SETUP_LIMIT=$(ECO_TRIM_SETUP_LIMIT)
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_TRIM_SETUP_LIMIT=$(TOP_ECO_TRIM_SETUP_LIMIT)
 
 # The copies' clock balance stays: the tree's buffers are dont_touch through
 # the ECO, and after each repair session and at the end the tree's cells and
 # the wires between them are compared with the first route (eco_clock.tcl).
-ECO_CLOCK = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/eco_clock.tcl
+TOP_ECO_CLOCK = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/eco_clock.tcl
 
 # the route of one round's touched nets, in attempts (shell variables round
 # and session_input)
-ECO_ROUTE = for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	    $(ECO_RUN) NUM_CORES=$(ECO_ROUTE_THREADS) RUN_LOG_NAME_STEM=5_4_eco_$${round}_route ECO_STEP=route \
-	      DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
+TOP_ECO_ROUTE = for attempt in $$(seq 1 $(TOP_ECO_ROUTE_ATTEMPTS)); do \
+	    $(TOP_ECO_RUN) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) RUN_LOG_NAME_STEM=5_4_eco_$${round}_route ECO_STEP=route \
+	      DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
 	      ECO_INPUT=$$session_input ECO_OUTPUT=5_4_eco_$$round.odb && break; \
 	    cp $(TOP_BUILD)/logs/5_4_eco_$${round}_route.log $(TOP_BUILD)/logs/5_4_eco_$${round}_route_$$attempt.log; \
 	    grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP_BUILD)/logs/5_4_eco_$${round}_route.log | cut -d' ' -f3 \
 	      >> $(TOP_RESULTS)/eco_access_pins.txt; \
 	    grep -q 'DRT-1231\|FLW-0842' $(TOP_BUILD)/logs/5_4_eco_$${round}_route.log || exit 1; \
-	    [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
+	    [ $$attempt -lt $(TOP_ECO_ROUTE_ATTEMPTS) ] || exit 1; \
 	  done; \
-	  $(ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_$${round}_clock ECO_CLOCK_STEP=check ECO_INPUT=5_4_eco_$$round.odb || exit 1
+	  $(TOP_ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_$${round}_clock ECO_CLOCK_STEP=check ECO_INPUT=5_4_eco_$$round.odb || exit 1
 
-# the hold round (ECO_HOLD_FIX=1): the hold lists of ECO_HOLD_MODES at SS,
+# the hold round (TOP_ECO_HOLD_FIX=1): the hold lists of TOP_ECO_HOLD_MODES at SS,
 # TT and FF, one corner's modes side by side on one thread each, then the
-# buffers at SS where func setup keeps ECO_HOLDFIX_SETUP_MARGIN, their
+# buffers at SS where func setup keeps TOP_ECO_HOLDFIX_SETUP_MARGIN, their
 # route, and the trim of those that then miss SS setup
-ECO_HOLD_FIX ?= 1
-ECO_HOLD_MODES ?= func mbist shift
-ECO_HOLDFIX_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_FIX ?= 1
+TOP_ECO_HOLD_MODES ?= func mbist shift
+TOP_ECO_HOLDFIX_SETUP_MARGIN ?= 5
 
 .PHONY: top-eco top-eco-report
 
@@ -154,67 +154,67 @@ top-eco: | $(TOP_RESULTS)/5_route.odb
 	   { [ -f $(TOP_RESULTS)/5_4_eco.odb ] && ! cmp -s $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb; }; then \
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_first.odb; \
 	fi
-	input=$(ECO_START); \
+	input=$(TOP_ECO_START); \
 	if [ $$input = 5_route_first.odb ]; then \
-	  $(ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_CLOCK_STEP=protect \
+	  $(TOP_ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_CLOCK_STEP=protect \
 	    ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_0.odb || exit 1; \
 	  input=5_4_eco_0.odb; \
 	fi; \
-	for round in $(ECO_ROUNDS); do \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract ECO_STEP=extract \
+	for round in $(TOP_ECO_ROUNDS); do \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract ECO_STEP=extract \
 	    ECO_INPUT=$$input ECO_OUTPUT=none || exit 1; \
-	  sessions="$(ECO_SESSIONS)"; \
-	  [ $$round = $(lastword $(ECO_ROUNDS)) ] && sessions="$(ECO_LAST_SESSIONS)"; \
+	  sessions="$(TOP_ECO_SESSIONS)"; \
+	  [ $$round = $(lastword $(TOP_ECO_ROUNDS)) ] && sessions="$(TOP_ECO_LAST_SESSIONS)"; \
 	  session_input=$$input; step=0; \
 	  for session in $$sessions; do \
 	    mode=$${session%:*}; corner=$${session#*:}; step=$$((step + 1)); \
-	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$${mode}_$${corner/+/_} ECO_STEP=repair ECO_MODE=$$mode \
+	    $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$${mode}_$${corner/+/_} ECO_STEP=repair ECO_MODE=$$mode \
 	      CORNERS="$${corner/+/ }" ECO_INPUT=$$session_input ECO_OUTPUT=5_4_eco_$${round}_$$step.odb || exit 1; \
-	    $(ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$${step}_clock ECO_CLOCK_STEP=check \
+	    $(TOP_ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$${step}_clock ECO_CLOCK_STEP=check \
 	      ECO_INPUT=5_4_eco_$${round}_$$step.odb || exit 1; \
 	    session_input=5_4_eco_$${round}_$$step.odb; \
 	  done; \
 	  rm -f $(TOP_RESULTS)/eco_access_pins.txt $(TOP_RESULTS)/eco_marker_nets.txt; \
-	  $(ECO_ROUTE); \
+	  $(TOP_ECO_ROUTE); \
 	  input=5_4_eco_$$round.odb; \
 	done; \
-	if [ "$(ECO_HOLD_FIX)" = 1 ]; then \
+	if [ "$(TOP_ECO_HOLD_FIX)" = 1 ]; then \
 	  round=h; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_h_extract ECO_STEP=extract ECO_INPUT=$$input ECO_OUTPUT=none || exit 1; \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_h_extract ECO_STEP=extract ECO_INPUT=$$input ECO_OUTPUT=none || exit 1; \
 	  rm -f $(TOP_RESULTS)/eco_hold_*.txt; \
 	  for corner in slow typical fast; do \
-	    for mode in $(ECO_HOLD_MODES); do \
-	      $(ECO_RUN) NUM_CORES=1 RUN_LOG_NAME_STEM=5_4_eco_h_list_$${mode}_$$corner ECO_STEP=holdlist ECO_MODE=$$mode \
+	    for mode in $(TOP_ECO_HOLD_MODES); do \
+	      $(TOP_ECO_RUN) NUM_CORES=1 RUN_LOG_NAME_STEM=5_4_eco_h_list_$${mode}_$$corner ECO_STEP=holdlist ECO_MODE=$$mode \
 	        CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=none & \
 	    done; \
-	    for mode in $(ECO_HOLD_MODES); do wait -n || exit 1; done; \
+	    for mode in $(TOP_ECO_HOLD_MODES); do wait -n || exit 1; done; \
 	  done; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_h_fix ECO_STEP=repair ECO_MODE=holdfix CORNERS=slow \
-	    ECO_HOLDFIX_SETUP_MARGIN=$(ECO_HOLDFIX_SETUP_MARGIN) ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_h_1.odb || exit 1; \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_h_fix ECO_STEP=repair ECO_MODE=holdfix CORNERS=slow \
+	    ECO_HOLDFIX_SETUP_MARGIN=$(TOP_ECO_HOLDFIX_SETUP_MARGIN) ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_h_1.odb || exit 1; \
 	  rm -f $(TOP_RESULTS)/eco_access_pins.txt $(TOP_RESULTS)/eco_marker_nets.txt; \
 	  session_input=5_4_eco_h_1.odb; \
-	  $(ECO_ROUTE); \
+	  $(TOP_ECO_ROUTE); \
 	  input=5_4_eco_h.odb; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_t_extract ECO_STEP=extract ECO_INPUT=$$input ECO_OUTPUT=none || exit 1; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_t_trim ECO_STEP=repair ECO_MODE=holdtrim CORNERS=slow \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_t_extract ECO_STEP=extract ECO_INPUT=$$input ECO_OUTPUT=none || exit 1; \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_t_trim ECO_STEP=repair ECO_MODE=holdtrim CORNERS=slow \
 	    ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_t_1.odb || exit 1; \
 	  if grep -q 'ECO holdtrim: .* [1-9][0-9]* taken out' $(TOP_BUILD)/logs/5_4_eco_t_trim.log; then \
 	    rm -f $(TOP_RESULTS)/eco_access_pins.txt $(TOP_RESULTS)/eco_marker_nets.txt; \
 	    round=t; session_input=5_4_eco_t_1.odb; \
-	    $(ECO_ROUTE); \
+	    $(TOP_ECO_ROUTE); \
 	    input=5_4_eco_t.odb; \
 	  fi; \
 	fi; \
-	$(ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_release ECO_CLOCK_STEP=release \
+	$(TOP_ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_release ECO_CLOCK_STEP=release \
 	  ECO_INPUT=$$input ECO_OUTPUT=5_4_eco.odb || exit 1
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 # the ECO's result timed one mode and corner a session
 top-eco-report: | $(TOP_RESULTS)/5_4_eco.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_report_extract ECO_STEP=extract ECO_INPUT=5_4_eco.odb ECO_OUTPUT=none
+	$(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_report_extract ECO_STEP=extract ECO_INPUT=5_4_eco.odb ECO_OUTPUT=none
 	for mode in func shift mbist capture; do \
 	  for corner in slow fast; do \
-	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_report_$${mode}_$$corner ECO_STEP=report ECO_MODE=$$mode \
+	    $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_report_$${mode}_$$corner ECO_STEP=report ECO_MODE=$$mode \
 	      CORNERS=$$corner ECO_INPUT=5_4_eco.odb ECO_OUTPUT=none || exit 1; \
 	  done; \
 	done
