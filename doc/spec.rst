@@ -997,7 +997,11 @@ side's reset. The sending side's reset clears the request, and the next
 request waits 15 ``clk_port`` cycles (counters) or 7 ``clk_fab`` cycles
 (configuration) after the release, by which time a request cut short by the
 reset has been taken and answered. A held copy therefore never changes while
-the other side can still load it. ``gbx_port`` and the top each have a clock multiplexer at their
+the other side can still load it. The configuration's acknowledge also
+clears while ``rst_fab_n`` (synchronized into ``clk_port``) holds the request
+down, so that from power-up, with the ``clk_port`` side still in reset,
+CTRL.APPLY reads 0 after its 7 cycles rather than the acknowledge's
+power-up value. ``gbx_port`` and the top each have a clock multiplexer at their
 clock root that passes ``tck`` while ``test_mode`` is high.
 
 The port budgets of the top are against the mean clock arrival at the port

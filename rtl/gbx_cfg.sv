@@ -116,11 +116,15 @@ module gbx_cfg (
 
   // the acknowledge holds through rst_n instead of clearing. Cleared under a
   // request already taken, it would take the copy again at the release while
-  // the clk_fab side loads the next one.
+  // the clk_fab side loads the next one. It clears while rst_fab_n holds the
+  // request down, so that it leaves power-up at 0 even with clk_port's side
+  // still in reset, and CTRL reads no copy in progress.
   assign take = request_clk & ~ack;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (fab_reset_clk) begin
+      ack <= 1'b0;
+    end else if (rst_n) begin
       ack <= request_clk;
     end
   end

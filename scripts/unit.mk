@@ -10,12 +10,16 @@ UNIT_VERILATOR = verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns
 UNIT_WINDOW_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/gbx_rx_window.sv tb/gbx_rx_window_tb.sv
 UNIT_STS_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/lib/gbx_sync.sv $(UNIT_RTL)/gbx_sts.sv \
   tb/gbx_sts_tb.sv
+UNIT_CFG_FILES = $(SIM_CELLS) $(UNIT_RTL)/lib/gbx_clock_gate.sv $(UNIT_RTL)/lib/gbx_sync.sv $(UNIT_RTL)/gbx_cfg.sv \
+  tb/gbx_cfg_tb.sv
+# power-up values of every register: all ones, then three seeded random sets
+UNIT_CFG_RUNS = 1:ones 2:seed1 2:seed2 2:seed3
 UNIT_WINDOW_SIZES ?= 7
 UNIT_WINDOW_RUNS = odd_blocks short_packets error_blocks stress
 
-.PHONY: unit unit-window unit-window-small unit-sts
+.PHONY: unit unit-window unit-window-small unit-sts unit-cfg
 
-unit: unit-window unit-sts
+unit: unit-window unit-sts unit-cfg
 
 # every accepted window size on the four receive runs
 unit-window: $(SIM_CELLS)
@@ -74,11 +78,27 @@ unit-sts: $(SIM_CELLS)
 	grep -E '^FIGURE|^BENCH' $$dir/run.log | sed "s/^/gbx_sts: /"; \
 	grep -q '^BENCH PASS' $$dir/run.log
 
+# the configuration copy from power-up, every register at the run's value
+unit-cfg: $(SIM_CELLS)
+	dir=$(UNIT_BUILD)/cfg; \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	(cd $(UNIT_ROOT) && $(UNIT_VERILATOR) --x-initial unique --top-module gbx_cfg_tb --Mdir $$dir $(UNIT_CFG_FILES)) \
+	  > $$dir/build.log 2>&1 || { echo "gbx_cfg: build failed ($$dir/build.log)"; exit 1; }; \
+	failed=0; \
+	for run in $(UNIT_CFG_RUNS); do \
+	  mode=$${run%%:*}; name=$${run#*:}; seed=$${name#seed}; \
+	  $$dir/Vgbx_cfg_tb +verilator+rand+reset+$$mode +verilator+seed+$${seed/ones/1} > $$dir/$$name.log 2>&1; \
+	  grep -E '^FIGURE|^BENCH' $$dir/$$name.log | sed "s/^/gbx_cfg $$name: /"; \
+	  grep -q '^BENCH PASS' $$dir/$$name.log || failed=1; \
+	done; \
+	exit $$failed
+
 # Each patch puts a mended fault back into a copy of the RTL, and the unit
 # bench beside it must then fail. An entry is patch:target, optionally
 # followed by the window size to build (7 when left out) and a run that must
 # be among the failures.
-UNIT_FAULTS = rx_window_lone_first:unit-window:7 window_six_blocks:unit-window:6:error_blocks copy_ack_reset:unit-sts
+UNIT_FAULTS = rx_window_lone_first:unit-window:7 window_six_blocks:unit-window:6:error_blocks copy_ack_reset:unit-sts cfg_ack_power_up:unit-cfg:7:ones
 
 .PHONY: unit-faults
 

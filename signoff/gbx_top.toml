@@ -103,7 +103,7 @@ reason = "the AHB reset is asserted and released in step with clk_fab, like the 
 scheme = "qualified"
 from = ["u_cfg.copy"]
 modes = ["func", "mbist", "capture"]
-reason = "the copy loads only while no request or acknowledge is up, and after rst_fab_n not before a request the reset cut short has been taken and answered, so it holds still from the request until clk_port has answered; clk_port, whose acknowledge holds through its reset, loads it through a clock gate enabled by the request synchronizer"
+reason = "the copy loads only while no request or acknowledge is up, and after rst_fab_n not before a request the reset cut short has been taken and answered, so it holds still from the request until clk_port has answered; clk_port, whose acknowledge holds through its reset and clears only while rst_fab_n holds the request down, loads it through a clock gate enabled by the request synchronizer"
 
 # status copy between clk_port and clk_fab
 [[crossing]]
