@@ -70,6 +70,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
 # a cell density cap in percent beside the band under the pool pair
 # (tapcell.tcl); 0 leaves the columns uncapped
 export TOP_POOL_EDGE_DENSITY ?= 0
+# um of rows above the copies in which units 1 and 2 span their copy's whole
+# width, the pool pair's column included (regions.tcl); 0 keeps them out of
+# the column (run top-17: 15 against 0, 699 against 1,475 tracks of
+# overflow in the placed top's global route)
+export TOP_UNIT_POOL_ROWS ?= 15
 # 1 moves the registers that feed several copies to the centre of their
 # loads after global placement (place_global.tcl); off since run top-11's
 # trial, where it crowded the corridor under the pool macros

@@ -7,7 +7,7 @@ TOP_FLOW = $(call orfs_make,$(TOP_ROOT)/flow/gbx_top/config.mk,$(TOP_BUILD))
 
 # Each target restarts from the database of the stage before and builds that
 # stage only if its database is missing.
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-finish
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-place-congestion
 
 top-synth:
 	mkdir -p $(TOP_BUILD)
@@ -230,3 +230,8 @@ top-finish: | $(TOP_RESULTS)/$(if $(filter 1,$(TOP_ECO)),5_4_eco.odb,5_route.odb
 	$(TOP_FLOW) do-finish do-gds
 	openroad -python -exit $(TOP_ROOT)/flow/common/layout_png.py \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/reports/final.png 2
+
+# the placed top's global route, judged before the tree step
+# (place_congestion.tcl); it writes only its report and log
+top-place-congestion: | $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/gbx_top/place_congestion.tcl RUN_LOG_NAME_STEM=3_7_place_congestion
