@@ -1,24 +1,24 @@
 name,figure,value
 gbx_port,bench_beats_per_cycle,1
-gbx_port,bench_cycles,5244
-gbx_port,bench_rx_fill_pct,70.6
+gbx_port,bench_cycles,5304
+gbx_port,bench_rx_fill_pct,70.4
 gbx_port,bench_rx_latency_cycles,7
-gbx_port,bench_tx_fill_pct,51.7
+gbx_port,bench_tx_fill_pct,51.5
 gbx_port,bench_tx_latency_cycles,8
 gbx_port,bench_tx_underruns,0
-gbx_port,cell_area_um2,7727.78
+gbx_port,cell_area_um2,7945.74
 gbx_port,core_area_um2,15740.1
 gbx_port,die_area_um2,16288.2
-gbx_port,excepted_endpoints,58220
+gbx_port,excepted_endpoints,59630
 gbx_port,exceptions,34
-gbx_port,hold_slack_ns,-0.008762
+gbx_port,hold_slack_ns,0.00883
 gbx_port,max_delays_ns,10.9412
 gbx_port,period_ns,0.9412
-gbx_port,power_mw,115.867
-gbx_port,setup_slack_ns,0.006081
-gbx_port,synth_cells,32455
-gbx_port,timed_endpoints,88974
-gbx_port,wire_length_um,401023
+gbx_port,power_mw,116.144
+gbx_port,setup_slack_ns,0.007413
+gbx_port,synth_cells,34459
+gbx_port,timed_endpoints,90952
+gbx_port,wire_length_um,418420
 gbx_top,bench_beats_per_cycle,1
 gbx_top,bench_cycles,5244
 gbx_top,bench_rx_fill_pct,70.6
