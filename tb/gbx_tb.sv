@@ -301,6 +301,7 @@ module gbx_tb;
   assign ahb_hready = ahb_hreadyout;
 
   real    port_half;
+  real    fab_half;
   int     port_cycle;
   int     bench_errors;
   string  test_name;
@@ -325,13 +326,14 @@ module gbx_tb;
       $display("clk_port period %0.4f ns", period);
     end
     port_half = period / 2.0;
+    fab_half = 1.0;
     clk_port = 0;
     clk_fab = 0;
     tck = 0;
   end
 
   always #(port_half) clk_port = ~clk_port;
-  always #1.0 clk_fab = ~clk_fab;
+  always #(fab_half) clk_fab = ~clk_fab;
   always #5.0 tck = ~tck;
 
   always @(posedge clk_port) begin
@@ -653,6 +655,73 @@ module gbx_tb;
     check_counter(3, REG_RX_MARKERS, u_rx3.markers_sent, "RX_MARKERS");
   endtask
 
+  // bench beat counts of the last 1024 cycles, for the age of the counter copies
+  localparam int COUNTER_SLACK = 8;
+  int beat_history [4][2][1024];
+
+  function automatic int bench_beats(int port, bit transmit);
+    case (port)
+      0: return transmit ? u_tx0.beats_counted : u_rx0.beats_counted;
+      1: return transmit ? u_tx1.beats_counted : u_rx1.beats_counted;
+      2: return transmit ? u_tx2.beats_counted : u_rx2.beats_counted;
+      default: return transmit ? u_tx3.beats_counted : u_rx3.beats_counted;
+    endcase
+  endfunction
+
+  always @(posedge clk_port) begin
+    for (int p = 0; p < 4; p++) begin
+      beat_history[p][0][port_cycle % 1024] = bench_beats(p, 0);
+      beat_history[p][1][port_cycle % 1024] = bench_beats(p, 1);
+    end
+  end
+
+  // A read returns a copy at most 64 clk_fab cycles old. The slack covers the event
+  // registers between the pins and the counters.
+  task automatic read_beat_counters(int reads);
+    int age;
+    int advanced [4][2];
+    logic [31:0] last [4][2];
+    age = int'($ceil(64.0 * fab_half / port_half)) + COUNTER_SLACK;
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d < 2; d++) begin
+        advanced[p][d] = 0;
+        last[p][d] = 0;
+      end
+    end
+    for (int i = 0; i < reads; i++) begin
+      int port;
+      bit transmit;
+      logic [31:0] data;
+      int oldest;
+      int newest;
+      port = i % 4;
+      transmit = (i / 4) % 2;
+      ahb_read(counter_address(port, transmit ? REG_TX_BEATS : REG_RX_BEATS), data);
+      oldest = beat_history[port][transmit][(port_cycle - age) % 1024];
+      newest = bench_beats(port, transmit);
+      if (int'(data) < oldest || int'(data) > newest) begin
+        fail($sformatf("%s of port %0d reads %0d, bench counted %0d %0d cycles before and %0d now",
+                       transmit ? "TX_BEATS" : "RX_BEATS", port, data, oldest, age, newest));
+      end
+      if (i >= 8 && data < last[port][transmit]) begin
+        fail($sformatf("%s of port %0d went back from %0d to %0d", transmit ? "TX_BEATS" : "RX_BEATS", port,
+                       last[port][transmit], data));
+      end
+      if (i >= 8 && data > last[port][transmit]) begin
+        advanced[port][transmit]++;
+      end
+      last[port][transmit] = data;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d < 2; d++) begin
+        if (advanced[p][d] == 0) begin
+          fail($sformatf("%s of port %0d never advanced in %0d reads under traffic", (d == 1) ? "TX_BEATS" : "RX_BEATS", p,
+                         reads / 8));
+        end
+      end
+    end
+  endtask
+
   task automatic add_packet(int port, int sub, int beats, int length_field, int rate, int error_beat, int half, int gap, bit paced);
     case (port)
       0: u_tx0.add_packet(sub, beats, length_field, rate, error_beat, half, gap, paced);
@@ -832,7 +901,31 @@ module gbx_tb;
     while (!(u_tx0.idle && u_tx1.idle && u_tx2.idle && u_tx3.idle) && port_cycle < 6000) begin
       wait_cycles(16);
     end
+
+    // Errored packets, from the first beat on even ports. Port 0 receives single
+    // blocks two cycles running after a gap, so a block's partner comes next cycle.
+    u_rx0.burst_gap = 4;
+    u_rx0.odd_percent = 100;
+    u_rx0.marker_percent = 0;
+    for (int p = 0; p < 4; p++) begin
+      add_packet(p, (p >= 2) ? 2 : 0, 8, 8 * 64 - 7, RATE_400, (p % 2 == 0) ? 0 : 5, 0, 0, 1);
+    end
+    wait_cycles(100);
+    while (!(u_tx0.idle && u_tx1.idle && u_tx2.idle && u_tx3.idle) && port_cycle < 8000) begin
+      wait_cycles(16);
+    end
+
+    // sub-port 0 alone after sub-port 2 took the last credit at 4x100G
+    wait_cycles(64);
+    add_packet(2, 0, 24, 24 * 64 - 7, RATE_400, -1, 0, 0, 1);
+    add_packet(3, 0, 24, 24 * 64 - 7, RATE_400, -1, 0, 0, 1);
+    wait_cycles(100);
+    while (!(u_tx2.idle && u_tx3.idle) && port_cycle < 9000) begin
+      wait_cycles(16);
+    end
     quiesce(2000);
+    $display("transmit credit lag growth over 64 cycles at 4x100G: port 2 %0d, port 3 %0d beats", u_tx2.credit_lag_max,
+             u_tx3.credit_lag_max);
     worst_rx = 0;
     worst_tx = 0;
     for (int p = 0; p < 4; p++) begin
@@ -1724,7 +1817,14 @@ module gbx_tb;
       fail($sformatf("CTRL reads %h right after APPLY, expected 1 while the copy is in progress", data));
     end
     apply_config();
-    wait_cycles(600);
+
+    // The counter handshake must not depend on the ratio of the asynchronous
+    // clocks. The reads run at the rated clk_fab, then at 2.5 clk_port periods.
+    read_beat_counters(96);
+    fab_half = 2.5 * port_half;
+    read_beat_counters(160);
+    fab_half = 1.0;
+    wait_cycles(100);
     for (int p = 0; p < 4; p++) begin
       int falls;
       falls = link_falls(p);

@@ -53,6 +53,7 @@ module gbx_tb_rx_agent #(
   int  foreign_percent;
   int  other_code_percent;
   int  max_blocks;
+  int  burst_gap;
 
   // results
   int     errors;
@@ -131,6 +132,7 @@ module gbx_tb_rx_agent #(
     foreign_percent = 0;
     other_code_percent = 0;
     max_blocks = 48;
+    burst_gap = 0;
     errors = 0;
     armed = 0;
     check_request = 0;
@@ -325,6 +327,8 @@ module gbx_tb_rx_agent #(
     end
     if (profile == 1) begin
       present = 1;
+    end else if (burst_gap != 0) begin
+      present = (cycle % (burst_gap + 2)) < 2;
     end else begin
       present_credit += fill;
       present = present_credit >= 1.0;
@@ -439,6 +443,7 @@ module gbx_tb_rx_agent #(
     block_t b1;
     block_t last;
     bit any_error;
+    int arrival0;
     n = sub_count(cfg.breakout);
     port_busy[cycle % 64] = 0;
     if (fab_rx_valid == 0) begin
@@ -488,7 +493,18 @@ module gbx_tb_rx_agent #(
     if (fab_rx_valid == 2'b11 && is_control(b0, TYPE_TERM)) begin
       fail("terminate block paired with a later block");
     end
+    arrival0 = (expected[sub].size() != 0 && expected[sub][0].block == b0) ? expected[sub][0].arrival : -1;
     match_block(sub, b0);
+
+    // A block leaves alone only when pairing would break the latency bound. A partner
+    // that arrives in the same or the next lane cycle is in the window long before that.
+    if (fab_rx_valid == 2'b01 && !lossy && arrival0 >= 0 && expected[sub].size() != 0
+        && !is_control(b0, TYPE_TERM) && !is_control(b0, TYPE_ERROR)
+        && !is_control(expected[sub][0].block, TYPE_START) && !is_control(expected[sub][0].block, TYPE_ERROR)
+        && expected[sub][0].arrival - arrival0 <= 1) begin
+      fail($sformatf("sub-port %0d: block tag %h sent alone, its partner tag %h arrived %0d cycle after it", sub, b0[64:9],
+                     expected[sub][0].block[64:9], expected[sub][0].arrival - arrival0));
+    end
     if (fab_rx_valid == 2'b11) begin
       match_block(sub, b1);
     end

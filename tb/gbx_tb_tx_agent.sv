@@ -57,6 +57,14 @@ module gbx_tb_tx_agent #(
   // slack for beats read from the bank but not yet on the lane pins
   localparam int PIPE_SLACK = 8;
 
+  // Owed credits go out one a cycle, sub-ports in turn, so at 4x100G a sub-port
+  // owed credits gets one at least every fourth cycle, and presents at most one beat
+  // in that time. Over 64 cycles its lag grows by no more than the egress read-ahead
+  // of four beats and one turn. After the advertisement the lag can stand higher,
+  // while the credits owed meanwhile go out.
+  localparam int CREDIT_LAG = 4;
+  localparam int CREDIT_LAG_GROWTH = 8;
+
   // run settings, written by the bench top
   port_config_t config_next;
   int  ready_mode;
@@ -105,6 +113,7 @@ module gbx_tb_tx_agent #(
   int  refill_worst_cycle;
   int  refill_worst_packet;
   int  refill_worst_beat;
+  int  credit_lag_max;
 
   // requests from the bench top, served at the next falling edge
   bit  armed;
@@ -149,6 +158,9 @@ module gbx_tb_tx_agent #(
   int      advert_deadline;
   int      advert_quiet_until;
   bit      bound_reported [4];
+  bit      lag_reported [4];
+  int      lag_history [4][64];
+  int      lag_cycles;
   real     ready_credit;
   bit      last_valid_obs;
   bit      last_taken;
@@ -224,6 +236,8 @@ module gbx_tb_tx_agent #(
     refill_worst_cycle = 0;
     refill_worst_packet = -1;
     refill_worst_beat = 0;
+    credit_lag_max = -1000;
+    lag_cycles = 0;
     burst_on = 0;
     cycle = 0;
     link_seen = 0;
@@ -259,6 +273,7 @@ module gbx_tb_tx_agent #(
       marker_locked[s] = 0;
       marker_phase[s] = 0;
       bound_reported[s] = 0;
+      lag_reported[s] = 0;
       watch_id[s] = -1;
       watch_skip[s] = 0;
       watch_beats[s] = 0;
@@ -425,9 +440,6 @@ module gbx_tb_tx_agent #(
         b[i][0] = 1'b1;
       end
       b[i] = with_tag(b[i], sub, p.id, index);
-      if (err) begin
-        b[i] = error_block();
-      end
     end
 
     fab_tx_data = {b[1], b[0]};
@@ -890,6 +902,7 @@ module gbx_tb_tx_agent #(
       marker_locked[s] = 0;
       position[s] = 0;
       bound_reported[s] = 0;
+      lag_reported[s] = 0;
       watch_id[s] = -1;
     end
     due_cycle.delete();
@@ -909,6 +922,7 @@ module gbx_tb_tx_agent #(
     advert_reported = 0;
     advert_deadline = cycle + sub_count(cfg.breakout) * queue_entries(cfg.breakout) + 24;
     holding = hold_advert;
+    lag_cycles = 0;
     for (int s = 0; s < 4; s++) begin
       start_after[s] = cycle;
       if (s >= sub_count(cfg.breakout)) begin
@@ -965,6 +979,9 @@ module gbx_tb_tx_agent #(
         end
       end
     end
+    if (link_up && advert_seen >= n * q) begin
+      lag_cycles++;
+    end
     if (holding) begin
       if (advert_seen == n * q && advert_quiet_until == 0) begin
         advert_quiet_until = cycle + 40;
@@ -1000,6 +1017,25 @@ module gbx_tb_tx_agent #(
         bound_reported[s] = 1;
         fail($sformatf("sub-port %0d: %0d credits held and %0d beats unpresented exceed the queue of %0d plus %0d pool credits",
                        s, held[s] + line[s], sent[s] - drained[s], q, open_allow(s)));
+      end
+
+      // presented beats not yet credited, at 4x100G where no pool credit is owed
+      if (cfg.breakout == 2'd2 && advert_seen >= n * q) begin
+        int lag;
+        int earlier;
+        lag = q - total;
+        earlier = lag_history[s][lag_cycles % 64];
+        lag_history[s][lag_cycles % 64] = lag;
+        if (lag_cycles > 64) begin
+          if (lag - earlier > credit_lag_max) begin
+            credit_lag_max = lag - earlier;
+          end
+          if (lag > CREDIT_LAG && lag - earlier > CREDIT_LAG_GROWTH && !lag_reported[s]) begin
+            lag_reported[s] = 1;
+            fail($sformatf("sub-port %0d: %0d presented beats without their credit, %0d more than 64 cycles earlier", s, lag,
+                           lag - earlier));
+          end
+        end
       end
     end
   endfunction
