@@ -347,13 +347,35 @@ before global and detailed routing.
      - gbx_top_run15.rst
    * - port-14
      - ``gbx_port``
-     - ECO hold round (window of 7 blocks, RTL of commit c4dc780); stopped
-       before its trim, finish and sign-off
-     - +7.8 (hold round's SS estimate)
+     - GDS (window of 7 blocks, RTL of commit c4dc780); whole sign-off run
+       on commit 1b650fb: SIGNOFF PASS (28 checks, figures recorded)
+     - +7.4 (sign-off, worst over modes and corners)
      - 0
-     - worst -9.7 before the hold round (capture, TT); +21.4 at SS after
-       it (estimate)
+     - none (worst +8.8)
      - 0
-     - 0 after the first route and both ECO rounds
-     -
+     - 0 after the hold round's route and trim; sign-off DRC and LVS pass
+     - 7,946
      - gbx_port_run14.rst
+   * - top-16
+     - ``gbx_top``
+     - placement (regions with their fan-in cones), judged by the placed
+       top's global route
+     - met (ideal clocks)
+     -
+     -
+     - 1,383 (placed top)
+     -
+     -
+     - gbx_top_run17.rst
+   * - top-17
+     - ``gbx_top``
+     - global route and its repair (RTL of commit f517350, regions with
+       their fan-in cones and the inner units over their whole copy in
+       15 um of rows); not routed
+     - -240.7 before the repair, -118.8 after it (global-route estimate)
+     - -26,170
+     - met after the repair (+1.4)
+     - 699 (placed top); 870 (global route after the tree)
+     -
+     -
+     - gbx_top_run17.rst

@@ -162,12 +162,85 @@ The SS session merged them into 33 pins, nearly all fabric data inputs into
 2 pins whose SS setup an HB1 would have taken under its 5 ps margin. After
 it, on the estimate: setup +7.8 ps and hold +21.4 ps at SS.
 
-State at this record
-====================
+Hold round, finish and views
+============================
 
-The hold round's route left one marker (two nets) in its first attempt,
-and its second attempt was running when this record was written; the trim,
-the finishing stage, the views and the whole sign-off run had not run. The
-run's databases stay in the build folder (5_4_eco_2.odb is round 2's routed
-result), and ``make port-eco ECO_START=5_4_eco_2.odb ECO_ROUNDS=`` would
-continue from it with the hold round alone.
+The hold round's route was run again from its repaired database, with the
+two nets of the first attempt's marker routed along (``make -f
+flow/gbx_port/port.mk port-eco-route ECO_ROUND=h
+ECO_ROUTE_INPUT=5_4_eco_h_1.odb``; from the root Makefile the target ran the
+top's sessions, mended by commit e3f77fb): clean in one attempt, 11.5
+minutes, 18.3 GB at its peak::
+
+  [INFO DRT-0199]   Number of violations = 0.
+
+The trim (``make -f flow/gbx_port/port.mk port-eco-trim``) took none of the
+31 hold round buffers out::
+
+  ECO holdtrim: 31 hold round buffers, 0 taken out
+
+The finished layout holds 47,867 standard cells, 6,136 of them the kit's
+hold buffers (run port-13: 46,431). Its views were written one corner a
+session (``make -f flow/gbx_port/port.mk port-abstract``).
+
+Sign-off
+========
+
+The first whole sign-off run (``-j 8``, on commit e3f77fb, RTL of commit
+c4dc780) passed every check but two gate-level items::
+
+  fail synth/test=registers: fails from ones: BENCH FAIL, after: ERROR bench cycle 200 (188000):
+    reset value: register 004 reads 00000001, expected 00000000
+
+Register 0x004 is CTRL. With every register at 1 from power-up, the
+configuration's acknowledge (``gbx_cfg``, top RTL, which the partition's
+gate-level runs read around the copies' netlists) held its power-up value
+through the ``clk_port`` reset, so CTRL.APPLY read 1 with the port domain
+still in reset. Commit f517350 clears the acknowledge while the
+synchronized ``rst_fab_n`` holds the request down, with a unit bench that
+fails without it. The run was stopped in its timing sessions; a second
+whole run on commit f517350 passed every check but ``record``, whose
+figures were still run port-13's (synthesis 32,455 against 34,459 cells,
+wire 401,023 against 418,420 um). A third whole run with
+``--record``, on commit 1b650fb (which changes only the top's flow), took
+43 minutes and ended::
+
+  SIGNOFF PASS gbx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run port-13
+     - Run port-14
+   * - setup slack, worst over modes and corners
+     - +0.08 ps
+     - +7.4 ps
+   * - hold slack, worst over modes and corners
+     - +8.4 ps
+     - +8.8 ps
+   * - cells after synthesis (sign-off's count)
+     - 32,455
+     - 34,459
+   * - cell area
+     - 7,727.8 um2
+     - 7,945.7 um2
+   * - wire
+     - 401,023 um
+     - 418,420 um
+   * - power at the peak-load workload (estimate)
+     - 115.9 mW
+     - 116.1 mW
+   * - static IR drop, VDD and VSS (estimates)
+     - 0.47%, 0.48%
+     - 0.38% (2.63 mV), 0.51% (3.59 mV)
+
+On the finished layout: ``make port-input-proof`` (1,646 functional inputs,
+none failed) and its fault target (fails on ``fab_tx_data[0] -> SI`` as it
+must), the scan enable proof of the partition (11,623 of 11,623 pins) and
+``make ir-maps`` (runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png).
+``make sim-port`` on the final netlist passed its eight runs (four-state
+reset of the RTL and of the netlist, scan flush through all eight chains
+in WS_INTEST, WS_EXTEST and WS_BYPASS, the wrapper, and MBIST with and
+without a stuck bank macro). Not run on this layout: flat timing, the floorplan check and
+the hand-off views, which need a finished top.

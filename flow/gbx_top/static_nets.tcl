@@ -269,7 +269,14 @@ proc return_strays { } {
 proc legalize_near_nets { } {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
+  # A repeater that the repair put over a copy, more than 100 rows from the
+  # strip, is out of the legalizer's default reach (DPL-0036 on two wire
+  # buffers in run top-17's global-route repair); return_strays then sends
+  # it back towards its net.
+  if { [catch { detailed_placement } message] } {
+    puts "Legalization: $message; again with a reach of 2000 sites and 600 rows"
+    detailed_placement -max_displacement {2000 600}
+  }
   for { set round 0 } { $round < 3 } { incr round } {
     if { [return_strays] == 0 } {
       break

@@ -15,61 +15,69 @@ project Tcl hooks: four copies of the hardened partition `gbx_port` and the top
 
 ![gbx_port routed](runs/gbx_port_final.png)
 
-Neither level is signed off on the current RTL. The RTL of commit c4dc780
-mends five faults found after the last sign-off: the receive window sent a
-timed-out lone block while complete beats waited, so back-to-back two-block
-packets at 4x100G were dropped with credits held (complete beats now go
-first, and the window has 7 blocks, the only size that elaborates, after a
-bounded search found a legal input that drops a block from a window of 6);
-the first cycle with `fab_link_up` low could carry a receive beat and a
-transmit credit; both clock-domain copies (configuration and counters) could
-load from changing data after a reset of either domain; and the capture
-constraints left the paths between the `clk_fab` and `clk_port` domains
-untimed (commit 75e3b1a). Each mend has a test that fails on a patch putting
-the fault back (`make bench-faults`, `make unit-faults`,
-`make capture-paths-fault`).
+The partition is signed off on the current RTL; the top is not. The RTL
+of commit c4dc780 mends five faults found after the earlier sign-off: the
+receive window sent a timed-out lone block while complete beats waited, so
+back-to-back two-block packets at 4x100G were dropped with credits held
+(complete beats now go first, and the window has 7 blocks, the only size
+that elaborates, after a bounded search found a legal input that drops a
+block from a window of 6); the first cycle with `fab_link_up` low could
+carry a receive beat and a transmit credit; both clock-domain copies
+(configuration and counters) could load from changing data after a reset of
+either domain; and the capture constraints left the paths between the
+`clk_fab` and `clk_port` domains untimed (commit 75e3b1a). Commit f517350
+mends what the partition's sign-off found in the copy mend: from power-up,
+with the `clk_port` side still in reset, the configuration's acknowledge
+kept its power-up value and CTRL.APPLY could read 1 indefinitely. Each mend
+has a test that fails on a patch putting the fault back (`make
+bench-faults`, `make unit-faults`, `make capture-paths-fault`).
 
-The last signed-off partition is run port-13 (runs/gbx_port_run13.rst, RTL
-of commit 8c1d5a7 with a window of 6 blocks, flow of commit cc1b0a8): its
-whole sign-off run ended **SIGNOFF PASS gbx_port** (28 checks, setup +0.08
-ps and hold +8.4 ps at worst in every mode at SS, TT and FF). The partition
-is being laid out again from the current RTL as run port-14
-(runs/gbx_port_run14.rst): synthesis 34,468 cells, first route and both ECO
-rounds routed with no marker, the hold round's repair in (setup +7.8 ps and
-hold +21.4 ps at SS on its estimate) and its route running when this README
-was written; its trim, finish and whole sign-off run have not run.
-The top has no routed layout from the current RTL. Its layout of record is still
-run top-11 (runs/gbx_top_run11.rst, RTL before the interface stage), whose
-whole sign-off run ended **SIGNOFF FAIL gbx_top** with 21 checks passing and
-setup (-254.9 ps at SS), capture-mode hold, clocks, slew, IR drop (3.62%),
-routing and LVS open in signoff/pending. Run top-14 (runs/gbx_top_run14.rst),
-the first layout with the per-copy interface units, stopped in its tree step
-on the very short paths between the copies and the units. Run top-15
-(runs/gbx_top_run15.rst), rebuilt from the current RTL to the tree step,
-found the cause: the electrical repair after the clock balance moved the
-`clk_port` multiplexer 110 um, so the top's registers came about 200 ps
-late at SS. With the multiplexer kept in place the tree step's repair met
-hold with 1,594 hold buffers (run top-14: stopped after 13,882) and ended
-at -27.3 ps setup. Its global route overflowed by 4,935 tracks, mostly at
-the inner corners of units 1 and 2 beside the pool pair, so the top has not
-been routed since run top-11. No layout of runs top-11 and top-14 is in
+The partition of record is run port-14 (runs/gbx_port_run14.rst): RTL of
+commit c4dc780 for the partition (commit f517350 changes only the top's
+RTL, which the partition's gate-level runs read), flow of run port-13.
+Its whole sign-off run, on commit 1b650fb (RTL of commit f517350), ended
+**SIGNOFF PASS gbx_port** (28 checks; setup +7.4 ps and hold +8.8 ps at worst in every mode at SS,
+TT and FF; 116.1 mW; static IR drop 0.38% and 0.51%), and recorded its
+figures in runs/signoff.csv. An earlier whole run on the same layout had
+failed gate-level simulation from all ones (CTRL read 1), which led to
+commit f517350.
+
+The top has no routed layout from the current RTL. Its layout of record is
+still run top-11 (runs/gbx_top_run11.rst, RTL before the interface stage),
+whose whole sign-off run ended **SIGNOFF FAIL gbx_top** with 21 checks
+passing and setup (-254.9 ps at SS), capture-mode hold, clocks, slew, IR
+drop (3.62%), routing and LVS open in signoff/pending. Its layout is not in
 the build cache on this machine, so the top's sign-off figures below come
-from those runs' records. This README is at the commit that follows
-f1a4494; CI passed on commit 8f22412 (17 of 17 steps), and the
-commits after it change the top's tree-step hooks, which CI does not reach,
-the run records and this README.
+from its record. Run top-15 mended
+the tree step's clock multiplexer move but overflowed by 4,935 tracks at
+global route. Run top-17 (runs/gbx_top_run17.rst), from the current RTL and
+run port-14's views, found why: synthesis flattens the top, so the regions
+held only the units' registers and about 500 of each inner unit's
+multiplexers stood in the pool pair's pin column. With each region taking
+its fan-in cones, and units 1 and 2 spanning their copy's whole width in
+their lowest 15 um, the placed top's global route fell from 4,396 to 699
+tracks of overflow, and the global route after the tree step to 821 (870
+in its repair's route; run top-15: 4,935). The repair there ended at setup
+-118.8 ps at SS (TNS -26.2 ns; the fabric transmit inputs into copies 1
+and 2 worst), hold +1.4 ps and 48 pins over the slew limit. With overflow
+left and setup missed by that much, the top was not routed, so no top row
+below comes from the current RTL. This README is at the commit that
+follows e6061d7. CI passed on commit e6061d7 (17 of 17 steps, 1,667 s);
+the commits after it change the top's legalization after its repairs,
+which CI's placement does not reach, run records, the pending list,
+runs/signoff.csv and this README.
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from the current RTL (commit
-c4dc780, CI of commit 8f22412). Layout and sign-off figures are from the RTL
-of commit 8c1d5a7: the partition's rows come from run port-13 and its whole
-sign-off run (flow of commit cc1b0a8) where they name it, and from earlier
-runs where they name those; the top's rows come from run top-11 and its
-whole sign-off run (commit 74dea61) where they name it, and from earlier
-runs where they name those. Figures that rest on the typical-only SRAM
+Bench, coverage and mutant figures are from the current RTL (CI of the
+commit named above, and sign-off run port-14). The partition's layout and
+sign-off rows come from run port-14 and its whole sign-off run (commit
+f517350) where they name it, and from earlier runs where they name those.
+The top's layout and sign-off rows come from the RTL of commit 8c1d5a7: run
+top-11 and its whole sign-off run (commit 74dea61) where they name it, and
+earlier runs where they name those. Figures that rest on the typical-only SRAM
 views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -80,24 +88,25 @@ views are estimates.
 | Receive blocks dropped with credits available, two-block packets at line rate | 0 | 0 at 4x100G, 2x200G and 1x400G (RX_DROPS reads 0); the window unit bench at 7 blocks: 0 in its four runs | bench `+test=rx_pairs`, `make unit` |
 | Receive beats and transmit credits with `fab_link_up` low | none | none in any run, a breakout change under full traffic in both directions included | bench `+test=reconfig` |
 | Counter copy after a snapshot change, through resets of either domain | no copy within two `clk_fab` cycles | closest 4,047 ps over 245 AHB and 70 port resets | `make unit` |
+| CTRL.APPLY from power-up with the `clk_port` side in reset | 1 for at most 7 `clk_fab` cycles after `rst_fab_n` is released | 6 cycles from all ones and from three random power-up values | `make unit` (`gbx_cfg_tb`), gate-level runs of sign-off run port-14 |
 | Transmit underruns in the peak-load run | 0 | 0 (transmit fill 51.7%, receive fill 70.6%) | bench `+test=workload` |
 | Coverage, lines / branches | at least 90% | partition 98.9 / 98.1%, top 99.2 / 98.6% | `make bench`, CI of commit 8f22412 |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, CI of commit 8f22412 |
 | Placed timing at SS, scan flops and clock gates in | within 5% of the period (-47 ps) | partition -1.16 ps (`clk_port`, ideal clocks); top -1.8 ps (ideal clocks at the top, the copies' views with their insertion delay) | runs port-3 (runs/gbx_port_place.rst) and top-11 (runs/gbx_top_run11.rst) |
-| Partition size | 24,000 placed cells planned, ceiling 48,000 | 32,455 after synthesis, 46,431 standard cells in the final layout, 6,528 of them hold buffers (`COMPACT_BLOCKS` = 6); sign-off size check passes | run port-13, sign-off run port-13 |
-| Top's own size | 18,000 planned, ceiling 36,000 | 22,391 after synthesis (sign-off's size check passes on it); 41,181 standard cells in the final layout, 1,541 of them the kit's hold buffers: over the ceiling (run top-10: 37,075); with the interface units 37,271 after synthesis and 59,937 placed (run top-14) | run top-11, sign-off run top-11, run top-14 |
+| Partition size | 24,000 placed cells planned, ceiling 48,000 | 34,459 after synthesis, 47,867 standard cells in the final layout, 6,136 of them the kit's hold buffers (`COMPACT_BLOCKS` = 7); sign-off size check passes | run port-14, sign-off run port-14 |
+| Top's own size | 18,000 planned, ceiling 36,000 | 22,391 after synthesis (sign-off's size check passes on it); 41,181 standard cells in the final layout, 1,541 of them the kit's hold buffers: over the ceiling (run top-10: 37,075); with the interface units 37,271 after synthesis and 59,937 placed (run top-14); on the current RTL 37,450 after synthesis and 52,088 placed (run top-17) | run top-11, sign-off run top-11, runs top-14 and top-17 |
 | Partition utilization | 52% | 50.1% at synthesis in a 137.1 by 118.8 um outline, 70% routed (macros included) | run port-7 |
-| Partition routing | no violation | 0 router markers after the ECO's hold round and its trim; sign-off routing, DRC and LVS pass | run port-13, runs/gbx_port_run13.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (DRC, LVS, IR drop, electrical, clocks, slack, equivalence, gate-level bench and mutants among them); the first whole run had failed only on a stale pending row of slack, since removed | sign-off run port-13 (repeated), runs/gbx_port_run13.rst |
-| Partition setup and hold, every mode, SS, TT and FF | met | met in func, shift, mbist and capture at SS, TT and FF: setup +0.08 ps, hold +8.4 ps at worst (run port-12: hold -8.8 ps in capture at TT) | sign-off run port-13, runs/gbx_port_run13.rst |
-| Partition power at the peak-load workload | 70 to 90 mW planned | 115.9 mW (estimate: typical-only SRAM power); run port-8: 115.7 mW, 97.9 mW of it in the bank macros | sign-off run port-13 |
-| Partition static IR drop | at most 1.0% | VDD 0.47% (3.26 mV), VSS 0.48% (3.37 mV) (estimates: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-13 |
+| Partition routing | no violation | 0 router markers after the ECO's hold round and its trim; sign-off routing, DRC and LVS pass | run port-14, runs/gbx_port_run14.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (DRC, LVS, IR drop, electrical, clocks, slack, equivalence, gate-level bench and mutants among them), figures recorded in runs/signoff.csv; a first whole run on the same layout failed gate-level simulation from all ones, mended in the top's RTL (commit f517350) | sign-off run port-14, runs/gbx_port_run14.rst |
+| Partition setup and hold, every mode, SS, TT and FF | met | met in func, shift, mbist and capture at SS, TT and FF: setup +7.4 ps, hold +8.8 ps at worst (run port-13: +0.08 and +8.4 ps) | sign-off run port-14, runs/gbx_port_run14.rst |
+| Partition power at the peak-load workload | 70 to 90 mW planned | 116.1 mW (estimate: typical-only SRAM power); run port-8: 115.7 mW, 97.9 mW of it in the bank macros | sign-off run port-14 |
+| Partition static IR drop | at most 1.0% | VDD 0.38% (2.63 mV), VSS 0.51% (3.59 mV) (estimates: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-14, `make ir-maps` |
 | Top clock tree | top registers with the copies' registers | re-balanced on the global route's parasitics (SS): copies' clk_port pins 430.2 to 440.6 ps, tck pins 506.2 to 519.1 ps, the top's registers at 890.5 ps against the copies' 891.8 ps; flat timing on the final layouts: the copies' port registers at 800.9 to 888.6 ps, the top's registers at the pool ports at a mean 70.5 ps after the copies' mean (target 30 ps); sign-off's clocks check: clk_fab port skew 122.8 ps against 100 | run top-11, `make flat-timing`, sign-off run top-11 |
 | Top setup and hold, every mode, SS, TT and FF | met | func setup -254.9 ps at SS (1,726 endpoints, TNS -51.4 ns, u_port3's status output into the counters worst), -116.8 ps at TT, -28.3 ps at FF; func hold -5.8 ps at FF (88 endpoints); shift hold -17.7 ps and output hold -15.7 ps at FF; capture hold -562.4 ps at SS (the lane inputs into the copies); run top-10's partial run: -224.3 ps, capture met | sign-off run top-11, runs/gbx_top_run11.rst |
-| Top routability | no overflow, no router violation | global route overflow 332 after the repair; detailed route 45 markers after 9 passes (14,654 to 45), 3 of them shorts; run top-10: 0 after 9 passes | run top-11, runs/gbx_top_run11.rst |
+| Top routability | no overflow, no router violation | global route overflow 332 after the repair; detailed route 45 markers after 9 passes (14,654 to 45), 3 of them shorts; run top-10: 0 after 9 passes; on the current RTL, run top-17: 870 at global route, not routed | run top-11, runs/gbx_top_run11.rst, runs/gbx_top_run17.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and LVS fail on the router's markers, crossings on one chain end (the configuration is mended and `--only crossings` passes on the same layout), levels on a stale pending row (removed; the check itself passes); slack, clocks, electrical and IR drop open | sign-off run top-11 |
 | Top static IR drop, copies in place | at most 1.4% | 3.62% VDD, 2.75% VSS (estimates), at a clock buffer in the row between pool macro 1 and the north edge, maps runs/gbx_top_ir_vdd.png, runs/gbx_top_ir_vss.png; run top-10: 2.25% and 2.39% in the same row; run top-7 with each copy's load spread along its pin straps (`make ir-spread`): the copies 0.83 to 1.06% and 0.76 to 0.94% | sign-off run top-11; run top-7, runs/gbx_top_run7.rst |
-| Whole block power at the peak-load workload | | 518.5 mW (estimate); the partition alone 115.9 mW | sign-off runs top-11 and port-13 |
+| Whole block power at the peak-load workload | | 518.5 mW (estimate, run top-11 with run port-13's copies); the partition alone 116.1 mW (run port-14) | sign-off runs top-11, port-13 and port-14 |
 | Constraints, both levels | signoff's early checks | both pass, the top's on its first global placement with the chains stitched | `make early`, CI |
 | Protocol models | no error, no deadlock | both pass, 4.4 and 1.8 million states | `make model` |
 | SLVT share | at most 35% of cells | 8.5% partition, 7.3% top (final netlists) | runs port-13 and top-11, `make check-floorplan` |
@@ -128,10 +137,12 @@ each mended fault must fail (`make bench-faults`, `make unit-faults`),
 coverage and the mutation bar at both
 levels, constraints for the modes `func`, `shift`, `mbist` and a capture
 scenario at both levels, both levels to GDS with whole sign-off runs in
-every mode (runs port-13 and top-11), the partition's sign-off (SIGNOFF
-PASS, run port-13: setup and hold in every mode at every corner, static IR
-drop 0.47% and 0.48%, 46,431 cells against 48,000), the netlist
-simulations on both final netlists (four-state reset, scan flush through
+every mode (runs port-14 and top-11), the partition's sign-off on the
+current RTL (SIGNOFF PASS, run port-14: setup and hold in every mode at
+every corner, static IR drop 0.38% and 0.51%, 47,867 cells against 48,000,
+its input proof, scan enable proof and `make sim-port` on its final
+netlist), the netlist simulations on both final netlists of runs port-13
+and top-11 (four-state reset, scan flush through
 all eight chains in WS_INTEST, WS_EXTEST and WS_BYPASS with one copy and
 all four, wrapper, MBIST of all 39 macros with a faulty-macro run, and
 the fault runs that must fail: `make sim`, `make sim-faults`), the
@@ -146,13 +157,16 @@ grid, power, gate-level bench, mutants and level check.
 
 Open, each with its figure in `signoff/pending` where a check misses:
 
-- Both levels on the current RTL: run port-14 (partition) stopped in its
-  ECO's hold round, before its finish and sign-off, and the top has been rebuilt from it only to its global
-  route (run top-15): after the tree step -27.3 ps setup on the units'
-  refill data into the copies, and at global route an overflow of 4,935
-  tracks at the inner corners of units 1 and 2. The top's sign-off rows
-  below are from run top-11, whose RTL had neither the interface stage nor
-  the mends of commits 0ee96f5 and c4dc780.
+- The top on the current RTL: run top-17 reached global route with 870
+  tracks of overflow (under the pool pair) and setup -240.7 ps at SS before
+  the repair, all of the worst paths from the reset register `rst_core_n`
+  into the counters' and the pool's synchronous resets (167 ps of clock
+  skew between the tree's east and west leaves, and three long repeater
+  segments), and -118.8 ps after it, on the fabric transmit inputs of
+  copies 1 and 2; it was not routed. The top's sign-off rows below are from run top-11, whose
+  RTL had neither the interface stage nor the mends of commits 0ee96f5,
+  c4dc780 and f517350. Flat timing, the floorplan check and the hand-off
+  views need a finished top and have not run on run port-14.
 - The receive window of 7 blocks rests on a bounded search (to 9, 11 and
   18 cycles at 4x100G, 2x200G and 1x400G) and a random stress, not on a
   proof, and it was full in both; a window of 6 drops a block in a legal
@@ -170,12 +184,13 @@ Open, each with its figure in `signoff/pending` where a check misses:
   hold -562.4 ps, 2,009 pins over the slew limit, clocks, static IR drop
   3.62% and 2.75% against 1.4% (estimates), 45 router markers with 3
   shorts (routing and LVS), flat timing (-517.5 ps at SS).
-- Top with the interface units: run top-14 stopped in the tree step's
-  hold repair; run top-15 found and mended the cause (the clock
-  multiplexer moved after the balance) and met hold at the tree step, and
-  it has still to go on to its global route, route, the routed ECO (`make
-  top-eco`, written and run through its repair sessions on run top-11, its
-  route not yet finished) and sign-off.
+- Top with the interface units: run top-15 mended the tree step (the
+  clock multiplexer moved after the balance) and run top-17 the unit
+  regions' congestion; the tree step leaves the units' gated groups 35 to
+  81 ps early after its electrical repair (the global route's balance
+  brings them back), not traced. The routed ECO (`make top-eco`, written
+  and run through its repair sessions on run top-11) and sign-off have
+  not run on the interface stage.
 - Static IR drop: sign-off's IR check misses 1.4% at every one of 14
   offsets of the bump array on run top-11 (`make ir-offsets`,
   runs/gbx_top_ir_offsets.rst); the grid's strap centres are mended and M8
@@ -186,7 +201,7 @@ Open, each with its figure in `signoff/pending` where a check misses:
   `make refill-margin` measures 12 cycles on the interface stage; its
   monitor still asserts the old 5.3, and five of the eight counterexample
   cases of the pool run do not yet fail on their rule patches.
-- The top's cell count: 59,937 placed cells in run top-14 against the
+- The top's cell count: 52,088 placed cells in run top-17 against the
   36,000 ceiling; the specification carries the measured makeup of runs
   port-13 and top-11 (`make cell-makeup`).
 - Hand-off: `make handoff` builds the views and reads them back against
@@ -208,13 +223,13 @@ folder.
 |---|---|
 | `make ci` | the test command: lock, bench, coverage and mutants at both levels, the unit benches and their faults, the capture path check and its fault, the partition's flow through global placement and its abstract, the top through its floorplan and its first global placement (chains stitched), early constraint checks at both levels, the floorplan check and its bad inputs; prints `ci: N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
-| `make unit`, `make unit-window-small`, `make unit-faults` | the unit benches of the receive window (at 7 blocks) and of the counter copy through resets at the real clock periods; a window of 4 must be refused at elaboration; each fault patch in tests/cases must make its bench fail |
+| `make unit`, `make unit-window-small`, `make unit-faults` | the unit benches of the receive window (at 7 blocks), of the counter copy through resets at the real clock periods and of the configuration copy from power-up (all ones and three random sets); a window of 4 must be refused at elaboration; each fault patch in tests/cases must make its bench fail |
 | `make bench-faults` | the top-level bench on copies of the RTL with a mended fault put back: `rx_pairs` must fail with the old window arbitration and `reconfig` with the old gating at the fall of `fab_link_up` (about ten minutes, outside CI) |
 | `make capture-paths`, `make capture-paths-fault` | on the top's synthesized database, the capture constraints time each path group between `clk_fab` and `clk_port`; with the two test clocks declared exclusive the check must fail |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
 | `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in two rounds on its extracted parasitics, one mode and corner a session, then in a hold round lists the hold misses of every mode at SS, TT and FF and mends them at SS where setup allows (`ECO_HOLD_FIX=0` leaves it out), and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial) |
-| `make top-eco` | the routed top's ECO: one repair session a mode and corner on the extracted parasitics, the touched nets routed, a hold round and trim, the clock tree held (`TOP_ECO=0` finishes from the first route) |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial; with run top-17's regions global placement diverges); `TOP_UNIT_POOL_ROWS` (15) is the height in um of the rows in which units 1 and 2 span their copy's whole width; `make top-place-congestion` globally routes the placed top and lists its overflow by 25 um window |
+| `make top-eco` | the routed top's ECO: one repair session a mode and corner on the extracted parasitics, the touched nets routed, a hold round and trim, the clock tree held (`TOP_ECO=0` finishes from the first route; its settings are named `TOP_ECO_*`, apart from the partition's `ECO_*`) |
 | `make ir-offsets` | sign-off's IR check of the top at shifted offsets of the bump array |
 | `make cell-makeup`, `make cell-makeup-fault` | cells of each level by kind at synthesis and in the final layout |
 | `make refill-margin`, `make refill-margin-fault` | the refill run with a monitor of each copy's bank margin; the fault target must see it fail on two delayed-refill patches |
