@@ -207,6 +207,10 @@ wire 401,023 against 418,420 um). A third whole run with
 
   SIGNOFF PASS gbx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The bench then gained the mutant cases (commit e6061d7), and a fourth whole
+run with ``--record`` on that commit (65 minutes at ``-j 6``) ended with
+the same verdict, every check passing again.
+
 .. list-table::
    :header-rows: 1
 

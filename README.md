@@ -35,10 +35,11 @@ bench-faults`, `make unit-faults`, `make capture-paths-fault`).
 The partition of record is run port-14 (runs/gbx_port_run14.rst): RTL of
 commit c4dc780 for the partition (commit f517350 changes only the top's
 RTL, which the partition's gate-level runs read), flow of run port-13.
-Its whole sign-off run, on commit 1b650fb (RTL of commit f517350), ended
-**SIGNOFF PASS gbx_port** (28 checks; setup +7.4 ps and hold +8.8 ps at worst in every mode at SS,
+Its whole sign-off run, on commit e6061d7 (RTL of commit f517350, the bench
+with the mutant cases), ended **SIGNOFF PASS gbx_port** (28 checks; setup +7.4 ps and hold +8.8 ps at worst in every mode at SS,
 TT and FF; 116.1 mW; static IR drop 0.38% and 0.51%), and recorded its
-figures in runs/signoff.csv. An earlier whole run on the same layout had
+figures in runs/signoff.csv; a run on commit 1b650fb, before the mutant
+cases, had passed too. An earlier whole run on the same layout had
 failed gate-level simulation from all ones (CTRL read 1), which led to
 commit f517350.
 
@@ -90,8 +91,8 @@ views are estimates.
 | Counter copy after a snapshot change, through resets of either domain | no copy within two `clk_fab` cycles | closest 4,047 ps over 245 AHB and 70 port resets | `make unit` |
 | CTRL.APPLY from power-up with the `clk_port` side in reset | 1 for at most 7 `clk_fab` cycles after `rst_fab_n` is released | 6 cycles from all ones and from three random power-up values | `make unit` (`gbx_cfg_tb`), gate-level runs of sign-off run port-14 |
 | Transmit underruns in the peak-load run | 0 | 0 (transmit fill 51.7%, receive fill 70.6%) | bench `+test=workload` |
-| Coverage, lines / branches | at least 90% | partition 98.9 / 98.1%, top 99.2 / 98.6% | `make bench`, CI of commit 8f22412 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 26 / 19, top 26 / 17 | `make mutants`, CI of commit 8f22412 |
+| Coverage, lines / branches | at least 90% | partition 98.9 / 98.1%, top 99.2 / 98.6% (CI of commit 8f22412, before the mutant cases) | `make bench` |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | partition 28 / 19, top 27 / 18; every survivor left has its reason in tb/README.rst | `make mutants`, CI of commit e6061d7 |
 | Placed timing at SS, scan flops and clock gates in | within 5% of the period (-47 ps) | partition -1.16 ps (`clk_port`, ideal clocks); top -1.8 ps (ideal clocks at the top, the copies' views with their insertion delay) | runs port-3 (runs/gbx_port_place.rst) and top-11 (runs/gbx_top_run11.rst) |
 | Partition size | 24,000 placed cells planned, ceiling 48,000 | 34,459 after synthesis, 47,867 standard cells in the final layout, 6,136 of them the kit's hold buffers (`COMPACT_BLOCKS` = 7); sign-off size check passes | run port-14, sign-off run port-14 |
 | Top's own size | 18,000 planned, ceiling 36,000 | 22,391 after synthesis (sign-off's size check passes on it); 41,181 standard cells in the final layout, 1,541 of them the kit's hold buffers: over the ceiling (run top-10: 37,075); with the interface units 37,271 after synthesis and 59,937 placed (run top-14); on the current RTL 37,450 after synthesis and 52,088 placed (run top-17) | run top-11, sign-off run top-11, runs top-14 and top-17 |
