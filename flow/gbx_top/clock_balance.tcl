@@ -405,3 +405,72 @@ proc balance_port_group { name patterns root_net leaf_master buffer tolerance } 
   set target [mean_sink_arrival $others]
   group_clock_tree $name $group $root $target $leaf_master $buffer 24 $tolerance
 }
+
+# The port budgets count from the mean clock arrival at the top's own
+# registers (sign-off's at_mean_arrival leaves the copies out as blocks),
+# while the copies' port registers stand the block's insertion delay after
+# their clock pins. The steps above bring the ungated registers and each
+# gated group to the copies within their tolerances, but each group late by
+# up to its tolerance moves the mean late: in run top-17's global route the
+# port budgets' reference register stood at 908.7 ps against the copies'
+# registers at 885.9 ps, and every fabric input into a copy lost the
+# difference. Each copy's clock pin whose registers stand more than
+# tolerance ahead of the top registers' mean gets one more buffer a round,
+# every copy in the same round, until none does (at most rounds).
+proc follow_register_mean { root_net block_master clock_pin insertion buffer tolerance rounds } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [$block findNet $root_net]
+  if { $root == "NULL" } {
+    utl::error FLW 814 "no clock net $root_net"
+  }
+  set registers [clock_registers_below $root]
+  if { [llength $registers] == 0 } {
+    utl::error FLW 816 "no register below $root_net"
+  }
+  set copies {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $block_master } {
+      lappend copies [$inst findITerm $clock_pin]
+    }
+  }
+  if { [llength $copies] == 0 } {
+    utl::error FLW 815 "no instance of $block_master"
+  }
+  estimate_clock_parasitics
+  set mean [mean_sink_arrival $registers]
+  set before {}
+  foreach iterm $copies {
+    lappend before [format %.1f [expr { [get_property [get_pins [$iterm getName]] arrival_max_rise] + $insertion }]]
+  }
+  set added 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set late {}
+    foreach iterm $copies {
+      if { [get_property [get_pins [$iterm getName]] arrival_max_rise] + $insertion < $mean - $tolerance } {
+        lappend late $iterm
+      }
+    }
+    if { [llength $late] == 0 } {
+      break
+    }
+    foreach iterm $late {
+      set index [lsearch -exact $copies $iterm]
+      lassign [$iterm getAvgXY] found x y
+      set suffix [free_stage_index follow_${clock_pin}_${index}_ 0]
+      set input [$iterm getNet]
+      $iterm disconnect
+      set output [new_clock_stage $master follow_${clock_pin}_${index}_$suffix $x $y $input]
+      $iterm connect $output
+      incr added
+    }
+    estimate_clock_parasitics
+    set mean [mean_sink_arrival $registers]
+  }
+  set after {}
+  foreach iterm $copies {
+    lappend after [format %.1f [expr { [get_property [get_pins [$iterm getName]] arrival_max_rise] + $insertion }]]
+  }
+  puts "Clock tree: the copies' registers follow the top's [llength $registers] registers' mean\
+    ([format %.1f $mean]) by $added buffers, at $after (were $before)"
+}

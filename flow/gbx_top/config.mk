@@ -79,6 +79,11 @@ export TOP_UNIT_POOL_ROWS ?= 15
 # loads after global placement (place_global.tcl); off since run top-11's
 # trial, where it crowded the corridor under the pool macros
 export TOP_CENTRE_SHARED ?= 0
+# registers moved to the median of their loads after global placement
+# (place_global.tcl): the core reset, which crosses the strip
+export TOP_CENTRE_REGISTERS ?= rst_core_n*
+# the fabric inputs' port buffer, on the row nearest the pin (place_global.tcl)
+export TOP_FABRIC_INPUT_BUFFER ?= BUFx12f_ASAP7_75t_L
 # static control nets, each with a tree of its own before any other repair
 # (static_nets.tcl); the registers are named by pattern
 export TOP_STATIC_PORTS = test_mode test_scan_en rst_port_n rst_fab_n \
@@ -128,6 +133,10 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
+# rounds of one buffer at each early copy's clock pin, after the tree step's
+# and the global route's balance, until the copies' registers come within
+# 5 ps of the top registers' mean (clock_balance.tcl)
+export TOP_FOLLOW_ROUNDS ?= 4
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
 

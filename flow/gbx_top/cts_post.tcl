@@ -57,6 +57,20 @@ detailed_placement
 source $::env(FLOW_LEVEL)/static_nets.tcl
 repair_electrical "clock tree"
 
+# the gated groups back to the copies
+# trim_register_root takes stages off the head of the root chain, from which
+# the gates also tap, so every gated group comes early by what it takes off:
+# in run top-18's tree step the retap brought the groups to 841.6 to 926.6
+# ps against the copies' 850.7 ps, the macro chains and legalization took
+# the ungated registers to 967.3 ps, and the trim's seven stages left the
+# groups at 762.4 to 816.4 ps against 852.9 ps (run top-17: 771.6 to 818.2),
+# so that the tree step's repair saw every path between a unit and its copy
+# some 40 to 90 ps off. Each early group gets buffers ahead of its gate, as
+# at global route (grt.tcl).
+delay_gated_clocks clk_port_core [block_register_arrival gbx_port clk_port $insertion] \
+  BUFx4f_ASAP7_75t_L 10
+detailed_placement
+
 # balance as the repair sees it
 # Legalizing and the electrical repair come after every measurement above,
 # so the copies' registers and the top's are compared once more here.
@@ -76,6 +90,11 @@ foreach iterm [clock_sinks_below [[ord::get_db_block] findNet clk_port_core]] {
 }
 puts "Clock tree: after the hooks, ungated clk_port registers at [format %.1f [mean_sink_arrival $ungated]]\
   against the copies' [format %.1f $target]"
+
+# the copies to the mean of all the top's registers, which the port budgets
+# count from (clock_balance.tcl)
+follow_register_mean clk_port_core gbx_port clk_port $insertion BUFx4f_ASAP7_75t_L 5 $::env(TOP_FOLLOW_ROUNDS)
+detailed_placement
 
 # Repair here is functional only: with the scan enable free (run top-3) the
 # copies' scan inputs were held against tck's mean arrival at the top's raw

@@ -39,6 +39,7 @@ source $::env(FLOW_LEVEL)/clock_balance.tcl
 balance_port_group ahb_ports {ahb_*} clk_fab_core BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L 10
 set test_insertion [liberty_insertion_delay $::env(PORT_LIB_SLOW_FILE) tck]
 balance_test_clock tck gbx_port tck $test_insertion BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L 10
+follow_register_mean clk_port_core gbx_port clk_port $insertion BUFx4f_ASAP7_75t_L 5 $::env(TOP_FOLLOW_ROUNDS)
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

@@ -149,6 +149,119 @@ if { [llength $moves] > 0 } {
   utl::info FLW 852 "Placement: no register that feeds more than one copy stands away from the centre of its loads"
 }
 
+# Registers named by TOP_CENTRE_REGISTERS move to the median of their loads'
+# pins (through buffers, and through the inverter that is a scan flop's only
+# load), their buffers taken off as above. In run top-17 the core reset
+# register rst_core_n stood at x = 397 um beside unit 2, and before the repair
+# at global route all 20 worst paths ran from it across the strip to the
+# counters' and the pool's synchronous resets (-206.2 ps), in three long
+# repeater segments of 137 to 221 ps each.
+source $::env(FLOW_COMMON)/clock_tree.tcl
+set dbu [$block getDbUnitsPerMicron]
+set centred 0
+foreach register [$block getInsts] {
+  set name [$register getName]
+  set wanted 0
+  foreach pattern $::env(TOP_CENTRE_REGISTERS) {
+    if { [string match $pattern $name] } { set wanted 1 }
+  }
+  if { !$wanted || ![regexp {^(SDF|DFF)} [[$register getMaster] getName]] } {
+    continue
+  }
+  set out NULL
+  foreach iterm [$register getITerms] {
+    if { [$iterm isOutputSignal] } { set out [$iterm getNet] }
+  }
+  if { $out eq "NULL" } {
+    utl::error FLW 857 "Placement: $name drives no net"
+  }
+  set chain [list $register]
+  set root $out
+  set others {}
+  foreach iterm [$out getITerms] {
+    if { [$iterm getInst] ne $register && [[$iterm getMTerm] getName] ne "SI" } { lappend others $iterm }
+  }
+  if { [llength $others] == 1 && [regexp {^INV} [[[[lindex $others 0] getInst] getMaster] getName]] } {
+    set inverter [[lindex $others 0] getInst]
+    lappend chain $inverter
+    foreach iterm [$inverter getITerms] {
+      if { [$iterm isOutputSignal] } { set root [$iterm getNet] }
+    }
+  }
+  lassign [copy_fanout_tree $root] buffers loads
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    if { [lsearch -exact $chain [$iterm getInst]] >= 0 } continue
+    set box [$iterm getBBox]
+    if { [$box xMin] > [$box xMax] } { set box [[$iterm getInst] getBBox] }
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] == 0 } {
+    utl::error FLW 857 "Placement: $name has no loads"
+  }
+  if { [llength $buffers] > 0 } {
+    set names {}
+    foreach buffer $buffers { lappend names [$buffer getName] }
+    if { [llength [get_cells -quiet $names]] != [llength $names] } {
+      utl::error FLW 853 "Placement: buffers [join $names] not all found"
+    }
+    remove_buffers {*}$names
+  }
+  set x [lindex [lsort -integer $xs] [expr { [llength $xs] / 2 }]]
+  set y [lindex [lsort -integer $ys] [expr { [llength $ys] / 2 }]]
+  set box [$register getBBox]
+  set from [format "(%.1f, %.1f)" [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  foreach inst $chain {
+    place_on_row $inst $x $y
+  }
+  set box [$register getBBox]
+  utl::info FLW 858 "Placement: $name moved from $from to the median of its [llength $xs] loads\
+    ([format "%.1f, %.1f" [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]),\
+    [llength $buffers] buffers taken off"
+  incr centred
+}
+if { $centred != [llength $::env(TOP_CENTRE_REGISTERS)] } {
+  utl::error FLW 857 "Placement: $centred registers centred for the [llength $::env(TOP_CENTRE_REGISTERS)] patterns $::env(TOP_CENTRE_REGISTERS)"
+}
+
+# Fabric inputs: a strong driver on the row nearest the pin.
+# The specification gives a fabric input 520 ps of the period outside the
+# block and the copy's view 650 ps inside, so the way from the north edge
+# down to the copy's pin, about 122 um, has some 130 ps. In run top-17's
+# global route the port buffers (BUFx2, left by global placement anywhere on
+# the line between pin and copy) missed setup by 20 to 60 ps (fab0_tx_data[100]:
+# 49.5 ps in the buffer and 38.4 ps of wire at 142 ps of slew), and by 100 to
+# 150 ps where the pin stands over the pool pair, whose long nets took wire
+# buffers on the pair's sides. Each fabric input's port buffer becomes
+# TOP_FABRIC_INPUT_BUFFER on the row nearest its pin, so that it drives the
+# whole way down, over the pool macros on M5 and M7 where the pin stands above
+# them.
+set strong [[ord::get_db] findMaster $::env(TOP_FABRIC_INPUT_BUFFER)]
+if { $strong eq "NULL" } {
+  utl::error FLW 859 "Placement: no cell $::env(TOP_FABRIC_INPUT_BUFFER)"
+}
+set driven 0
+foreach bterm [$block getBTerms] {
+  if { ![string match fab* [$bterm getName]] || [$bterm getIoType] ne "INPUT" } continue
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isInputSignal] } { lappend loads $iterm }
+  }
+  set inst [[lindex $loads 0] getInst]
+  if { [llength $loads] != 1 || ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    utl::error FLW 859 "Placement: [$bterm getName] reaches [llength $loads] pins, not one port buffer"
+  }
+  if { ![$inst swapMaster $strong] } {
+    utl::error FLW 859 "Placement: [$inst getName] not swapped to [$strong getName]"
+  }
+  set box [$bterm getBBox]
+  place_on_row $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin]
+  incr driven
+}
+utl::info FLW 860 "Placement: $driven fabric inputs driven by [$strong getName] from the row nearest their pin"
+
 # The top's own registers close each chain, from u_port3's scan output to
 # the top's anchor, in balanced segments ordered by place.
 set anchors [scan_find_anchors $::env(SCAN_TOP_ANCHORS) $::env(SCAN_CHAINS)]
