@@ -379,3 +379,15 @@ before global and detailed routing.
      -
      -
      - gbx_top_run17.rst
+   * - top-18
+     - ``gbx_top``
+     - global route and its repair (commit 4d584ad: fabric inputs on
+       BUFx12f from the row by their pin, gated groups re-delayed after
+       the tree step's trim, copies on the top registers' mean); not routed
+     - -179.2 before the repair, -92.2 after it (global-route estimate)
+     - -3,742
+     - -25.7 after the repair (pool spill merge registers)
+     - 722 (placed top); 1,763 (global route after the tree)
+     -
+     -
+     - gbx_top_run18.rst

@@ -61,12 +61,21 @@ tracks of overflow, and the global route after the tree step to 821 (870
 in its repair's route; run top-15: 4,935). The repair there ended at setup
 -118.8 ps at SS (TNS -26.2 ns; the fabric transmit inputs into copies 1
 and 2 worst), hold +1.4 ps and 48 pins over the slew limit. With overflow
-left and setup missed by that much, the top was not routed, so no top row
-below comes from the current RTL. This README is at the commit that
-follows e6061d7. CI passed on commit e6061d7 (17 of 17 steps, 1,667 s);
-the commits after it change the top's legalization after its repairs,
-which CI's placement does not reach, run records, the pending list,
-runs/signoff.csv and this README.
+left and setup missed by that much, the top was not routed. Run top-18
+(runs/gbx_top_run18.rst, commit 4d584ad) drives each fabric input from a
+BUFx12f on the row by its pin, moves the core reset register to its loads,
+re-delays the gated groups that the tree step's trim left 40 to 90 ps
+early, and keeps the copies' registers on the mean of the top's registers
+(the port budgets' reference). Its repair at global route ended at setup
+-92.2 ps (TNS -3.7 ns; the fabric inputs of copies 1 and 2 over the pool
+pair worst), hold -25.7 ps and 25 pins over the slew limit; with the
+groups balanced, the spill data from each copy into its unit took 3,912
+hold buffers at the tree step, crowded at unit 2's corner, and the global
+route after the tree overflowed by 1,763 tracks. It was not routed either,
+so no top row below comes from the current RTL. The figures in this README
+come from the commits named beside them; CI passed on commit 4d584ad (17
+of 17 steps, 1,649 s), and the commits after it change run records, the
+pending list and this README.
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
@@ -104,7 +113,7 @@ views are estimates.
 | Partition static IR drop | at most 1.0% | VDD 0.38% (2.63 mV), VSS 0.51% (3.59 mV) (estimates: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-14, `make ir-maps` |
 | Top clock tree | top registers with the copies' registers | re-balanced on the global route's parasitics (SS): copies' clk_port pins 430.2 to 440.6 ps, tck pins 506.2 to 519.1 ps, the top's registers at 890.5 ps against the copies' 891.8 ps; flat timing on the final layouts: the copies' port registers at 800.9 to 888.6 ps, the top's registers at the pool ports at a mean 70.5 ps after the copies' mean (target 30 ps); sign-off's clocks check: clk_fab port skew 122.8 ps against 100 | run top-11, `make flat-timing`, sign-off run top-11 |
 | Top setup and hold, every mode, SS, TT and FF | met | func setup -254.9 ps at SS (1,726 endpoints, TNS -51.4 ns, u_port3's status output into the counters worst), -116.8 ps at TT, -28.3 ps at FF; func hold -5.8 ps at FF (88 endpoints); shift hold -17.7 ps and output hold -15.7 ps at FF; capture hold -562.4 ps at SS (the lane inputs into the copies); run top-10's partial run: -224.3 ps, capture met | sign-off run top-11, runs/gbx_top_run11.rst |
-| Top routability | no overflow, no router violation | global route overflow 332 after the repair; detailed route 45 markers after 9 passes (14,654 to 45), 3 of them shorts; run top-10: 0 after 9 passes; on the current RTL, run top-17: 870 at global route, not routed | run top-11, runs/gbx_top_run11.rst, runs/gbx_top_run17.rst |
+| Top routability | no overflow, no router violation | global route overflow 332 after the repair; detailed route 45 markers after 9 passes (14,654 to 45), 3 of them shorts; run top-10: 0 after 9 passes; on the current RTL, run top-17: 870 at global route, run top-18: 1,763, neither routed | run top-11, runs/gbx_top_run11.rst, runs/gbx_top_run17.rst, runs/gbx_top_run18.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and LVS fail on the router's markers, crossings on one chain end (the configuration is mended and `--only crossings` passes on the same layout), levels on a stale pending row (removed; the check itself passes); slack, clocks, electrical and IR drop open | sign-off run top-11 |
 | Top static IR drop, copies in place | at most 1.4% | 3.62% VDD, 2.75% VSS (estimates), at a clock buffer in the row between pool macro 1 and the north edge, maps runs/gbx_top_ir_vdd.png, runs/gbx_top_ir_vss.png; run top-10: 2.25% and 2.39% in the same row; run top-7 with each copy's load spread along its pin straps (`make ir-spread`): the copies 0.83 to 1.06% and 0.76 to 0.94% | sign-off run top-11; run top-7, runs/gbx_top_run7.rst |
 | Whole block power at the peak-load workload | | 518.5 mW (estimate, run top-11 with run port-13's copies); the partition alone 116.1 mW (run port-14) | sign-off runs top-11, port-13 and port-14 |
@@ -158,16 +167,21 @@ grid, power, gate-level bench, mutants and level check.
 
 Open, each with its figure in `signoff/pending` where a check misses:
 
-- The top on the current RTL: run top-17 reached global route with 870
-  tracks of overflow (under the pool pair) and setup -240.7 ps at SS before
-  the repair, all of the worst paths from the reset register `rst_core_n`
-  into the counters' and the pool's synchronous resets (167 ps of clock
-  skew between the tree's east and west leaves, and three long repeater
-  segments), and -118.8 ps after it, on the fabric transmit inputs of
-  copies 1 and 2; it was not routed. The top's sign-off rows below are from run top-11, whose
-  RTL had neither the interface stage nor the mends of commits 0ee96f5,
-  c4dc780 and f517350. Flat timing, the floorplan check and the hand-off
-  views need a finished top and have not run on run port-14.
+- The top on the current RTL: not routed. Run top-18 (the latest, commit
+  4d584ad) reached global route with 1,763 tracks of overflow (unit 2's
+  corner, on the spill data and its hold buffers, and under the pool pair
+  on the pool's refill data) and setup -179.2 ps at SS before its repair
+  (the pool's write side select into the macros' write data), -92.2 ps
+  after it (the fabric inputs of copies 1 and 2 whose pins stand over the
+  pool pair), hold -25.7 ps. The next run needs the units' spill registers
+  ahead of the copies by their own clock target (so that the spill data
+  holds without buffers), the pool's write select duplicated or central,
+  the pins over the pair routed straight over the macros, and late gated
+  groups brought back at global route. The top's sign-off rows below are
+  from run top-11, whose RTL had neither the interface stage nor the mends
+  of commits 0ee96f5, c4dc780 and f517350. Flat timing, the floorplan check
+  and the hand-off views need a finished top and have not run on run
+  port-14.
 - The receive window of 7 blocks rests on a bounded search (to 9, 11 and
   18 cycles at 4x100G, 2x200G and 1x400G) and a random stress, not on a
   proof, and it was full in both; a window of 6 drops a block in a legal
@@ -186,10 +200,10 @@ Open, each with its figure in `signoff/pending` where a check misses:
   3.62% and 2.75% against 1.4% (estimates), 45 router markers with 3
   shorts (routing and LVS), flat timing (-517.5 ps at SS).
 - Top with the interface units: run top-15 mended the tree step (the
-  clock multiplexer moved after the balance) and run top-17 the unit
-  regions' congestion; the tree step leaves the units' gated groups 35 to
-  81 ps early after its electrical repair (the global route's balance
-  brings them back), not traced. The routed ECO (`make top-eco`, written
+  clock multiplexer moved after the balance), run top-17 the unit
+  regions' congestion, and run top-18 the tree step's early gated groups
+  (its trim of the root chain's head, which the gates tap, is now followed
+  by a re-delay of each group). The routed ECO (`make top-eco`, written
   and run through its repair sessions on run top-11) and sign-off have
   not run on the interface stage.
 - Static IR drop: sign-off's IR check misses 1.4% at every one of 14
@@ -229,7 +243,7 @@ folder.
 | `make capture-paths`, `make capture-paths-fault` | on the top's synthesized database, the capture constraints time each path group between `clk_fab` and `clk_port`; with the two test clocks declared exclusive the check must fail |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
 | `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in two rounds on its extracted parasitics, one mode and corner a session, then in a hold round lists the hold misses of every mode at SS, TT and FF and mends them at SS where setup allows (`ECO_HOLD_FIX=0` leaves it out), and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial; with run top-17's regions global placement diverges); `TOP_UNIT_POOL_ROWS` (15) is the height in um of the rows in which units 1 and 2 span their copy's whole width; `make top-place-congestion` globally routes the placed top and lists its overflow by 25 um window |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial; with run top-17's regions global placement diverges); `TOP_UNIT_POOL_ROWS` (15) is the height in um of the rows in which units 1 and 2 span their copy's whole width; `make top-place-congestion` globally routes the placed top and lists its overflow by 25 um window; `TOP_FABRIC_INPUT_BUFFER` (BUFx12f) is the fabric inputs' port buffer, placed on the row nearest its pin; `TOP_CENTRE_REGISTERS` (`rst_core_n*`) names the registers moved to the median of their loads after global placement; `TOP_FOLLOW_ROUNDS` (4) bounds the buffers that keep the copies' registers on the mean of the top's registers |
 | `make top-eco` | the routed top's ECO: one repair session a mode and corner on the extracted parasitics, the touched nets routed, a hold round and trim, the clock tree held (`TOP_ECO=0` finishes from the first route; its settings are named `TOP_ECO_*`, apart from the partition's `ECO_*`) |
 | `make ir-offsets` | sign-off's IR check of the top at shifted offsets of the bump array |
 | `make cell-makeup`, `make cell-makeup-fault` | cells of each level by kind at synthesis and in the final layout |
