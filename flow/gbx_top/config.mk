@@ -67,6 +67,12 @@ export SCAN_SYNC_FIRST = sync.*stage.*\[0\]
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/place_global.tcl
+# The placement's resize can put a repeater of a net that crosses the pool
+# pair over the macros, beyond the legalizer's default reach of 500 sites:
+# run top-21's first detailed placement stopped on four BUFx16f wire buffers
+# at x = 278.6 um over pool macro 0 (DPL-0036), 26 um and more from the rows.
+# The reach is that of legalize_near_nets' second try (static_nets.tcl).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 600}
 # a cell density cap in percent beside the band under the pool pair
 # (tapcell.tcl); 0 leaves the columns uncapped
 export TOP_POOL_EDGE_DENSITY ?= 0
@@ -84,6 +90,14 @@ export TOP_CENTRE_SHARED ?= 0
 export TOP_CENTRE_REGISTERS ?= rst_core_n*
 # the fabric inputs' port buffer, on the row nearest the pin (place_global.tcl)
 export TOP_FABRIC_INPUT_BUFFER ?= BUFx12f_ASAP7_75t_L
+# rows of the fabric band under the pool pair (tapcell.tcl, fabric_band.tcl)
+# and its port buffers: an input's drives its copy pin beside it, an
+# output's the net up to the north edge and the pin's load there. Run
+# top-20 has 264 inputs and 243 outputs over the band, some 40 pins in
+# every 5 um, whose buffers fill 12 rows to about half.
+export TOP_FABRIC_BAND_ROWS ?= 12
+export TOP_FABRIC_BAND_INPUT ?= BUFx4f_ASAP7_75t_L
+export TOP_FABRIC_BAND_OUTPUT ?= BUFx8_ASAP7_75t_L
 # static control nets, each with a tree of its own before any other repair
 # (static_nets.tcl); the registers are named by pattern
 export TOP_STATIC_PORTS = test_mode test_scan_en rst_port_n rst_fab_n \
@@ -153,6 +167,9 @@ export TOP_FOLLOW_ROUNDS ?= 4
 export GATE_CLOCK_LEADS ?= *u_interface*u_spill_gate* 40
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
+
+# the fabric band's blockages go before the filler (fill_pre.tcl)
+export PRE_FILLCELL_TCL = $(FLOW_LEVEL)/fill_pre.tcl
 
 # finishing
 export SKIP_REPORT_METRICS = 1

@@ -275,8 +275,9 @@ if { $centred != [llength $::env(TOP_CENTRE_REGISTERS)] } {
 # 150 ps where the pin stands over the pool pair, whose long nets took wire
 # buffers on the pair's sides. Each fabric input's port buffer becomes
 # TOP_FABRIC_INPUT_BUFFER on the row nearest its pin, so that it drives the
-# whole way down, over the pool macros on M5 and M7 where the pin stands above
-# them.
+# whole way down. Over the pool pair the row nearest the pin lies at the
+# pair's corner, so place_fabric_band below then moves those buffers, and the
+# outputs' ones, into the fabric band beside their copy pins.
 set strong [[ord::get_db] findMaster $::env(TOP_FABRIC_INPUT_BUFFER)]
 if { $strong eq "NULL" } {
   utl::error FLW 859 "Placement: no cell $::env(TOP_FABRIC_INPUT_BUFFER)"
@@ -300,6 +301,11 @@ foreach bterm [$block getBTerms] {
   incr driven
 }
 utl::info FLW 860 "Placement: $driven fabric inputs driven by [$strong getName] from the row nearest their pin"
+
+# Fabric pins over the pool pair: their port buffers go into the fabric band
+# beside their copy pins (fabric_band.tcl).
+source $::env(FLOW_LEVEL)/fabric_band.tcl
+place_fabric_band $::env(TOP_FABRIC_BAND_INPUT) $::env(TOP_FABRIC_BAND_OUTPUT)
 
 # The top's own registers close each chain, from u_port3's scan output to
 # the top's anchor, in balanced segments ordered by place.

@@ -24,6 +24,16 @@ if {[llength [$block getRegions]] > 0} {
 # sites hold the cells' area at half the placement density.
 set fill [expr {$::env(PLACE_DENSITY) / 2.0}]
 
+# Global placement takes the area of every placement blockage in the core off
+# each region's area (GPL-0019: run top-21's first attempt, with the fabric
+# band's blockage, read the pool's west refill stage at 358.5% and stopped,
+# GPL-0301). The blockages beside the pool macros were there when the
+# regions were sized; the fabric band's blockage (tapcell.tcl) is added to
+# each region's area, so that each region keeps the share of free sites it
+# had before the band.
+source $::env(FLOW_LEVEL)/fabric_band.tcl
+set band_blocked [fabric_band_blocked_area $block]
+
 proc members {block patterns} {
   set found {}
   foreach inst [$block getInsts] {
@@ -69,6 +79,11 @@ proc cell_area {insts} {
 proc row_boxes {block low high base rising area {wide_top ""} {wide_low ""} {wide_high ""}} {
   set rows {}
   foreach row [$block getRows] {
+    # the fabric band holds the fabric pins' port buffers alone (fabric_band.tcl):
+    # in run top-21's first placement units 1 and 2 took its rows, blocked, into
+    # their regions and global placement put 780 of their cells into the channel
+    # above it, where there are no rows
+    if {[string match *_fabric_band [$row getName]]} continue
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
     set row_low $low
@@ -280,7 +295,7 @@ if {$units} {
     if {$high > $keep_west && $low < $keep_west} { set high $keep_west }
     if {$low < $keep_east && $high > $keep_east} { set low $keep_east }
     set wide_top [expr {$pool_rows > 0 ? [$span yMax] + $pool_rows : ""}]
-    set boxes [row_boxes $block $low $high [$span yMax] 1 [expr {[cell_area $cells] / $fill}] \
+    set boxes [row_boxes $block $low $high [$span yMax] 1 [expr {[cell_area $cells] / $fill + $band_blocked}] \
       $wide_top [$span xMin] [$span xMax]]
     foreach box $boxes {
       if {[lindex $box 2] > $keep_west && [lindex $box 0] < $keep_east && \
@@ -299,7 +314,7 @@ if {$units} {
   foreach {side first second} {west 0 1 east 2 3} {
     set cells [dict get $members refill_$side]
     set channel [expr {([[[$block findInst u_port$first] getBBox] xMax] + [[[$block findInst u_port$second] getBBox] xMin]) / 2}]
-    set area [expr {[cell_area $cells] / $fill}]
+    set area [expr {[cell_area $cells] / $fill + $band_blocked}]
     set half [expr {round(sqrt($area)) / 2}]
     set base [expr {max([dict get $unit_top $first], [dict get $unit_top $second])}]
     make_region $block refill_$side [row_boxes $block [expr {$channel - $half}] [expr {$channel + $half}] $base 1 $area] $cells
@@ -314,7 +329,7 @@ if {$units} {
 # take the configuration copy within one clk_port period, and the status
 # copies read the snapshot.
 set cells [dict get $members centre]
-set area [expr {[cell_area $cells] / $fill}]
+set area [expr {[cell_area $cells] / $fill + $band_blocked}]
 set width [expr {round(sqrt($area) / $dbu) * $dbu}]
 set east [expr {$pool_west - $clearance}]
 set base [expr {($pool_bottom + $pool_top - $width) / 2}]

@@ -69,7 +69,14 @@ set cut_low [expr {min([[lindex $pair 0] xMin], [[lindex $pair 1] xMin]) - $marg
 set cut_high [expr {max([[lindex $pair 0] xMax], [[lindex $pair 1] xMax]) + $margin}]
 set cut_bottom [expr {round(($port_y + $port_height) * $dbu)}]
 set cut_top [expr {min([[lindex $pair 0] yMin], [[lindex $pair 1] yMin])}]
-puts "cut [cut_rows_across $block $cut_low $cut_high $cut_bottom $cut_top] rows under the pool"
+# The lowest TOP_FABRIC_BAND_ROWS rows above the copies' row halo stay, as the
+# fabric band (fabric_band.tcl): they hold the port buffers of the fabric
+# pins over the pair and, under the blockage drawn after the taps, no other
+# cell.
+set band_bottom [expr {$cut_bottom + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_top [expr {$band_bottom + $::env(TOP_FABRIC_BAND_ROWS) * $site_height}]
+puts "cut [cut_rows_across $block $cut_low $cut_high $band_top $cut_top] rows under the pool"
 
 # The cut widens at the band's two lower corners, to keep the cells back
 # from the mouths where the spill and refill buses turn between the band and
@@ -81,8 +88,31 @@ puts "cut [cut_rows_across $block $cut_low $cut_high $cut_bottom $cut_top] rows 
 # them, which would hold their end caps.
 set corner_width [expr {round(8.0 * $dbu)}]
 set corner_top [expr {$cut_bottom + round(12.0 * $dbu)}]
-puts "cut [cut_rows_across $block [expr {$cut_low - $corner_width}] [expr {$cut_high + $corner_width}] \
-  $cut_bottom $corner_top] rows at the corners of the band"
+puts "cut [cut_rows_across $block [expr {$cut_low - $corner_width}] $cut_low $cut_bottom $corner_top] rows at the west corner of the band"
+puts "cut [cut_rows_across $block $cut_high [expr {$cut_high + $corner_width}] $cut_bottom $corner_top] rows at the east corner of the band"
+
+# the rows left between the corners, under the pair, are the fabric band
+set named 0
+foreach band_row [$block getRows] {
+  set box [$band_row getBBox]
+  if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} continue
+  if {[$box xMin] < $cut_low || [$box xMax] > $cut_high} continue
+  set site [$band_row getSite]
+  set orient [$band_row getOrient]
+  lassign [$band_row getOrigin] x y
+  set sites [$band_row getSiteCount]
+  set spacing [$band_row getSpacing]
+  set name [$band_row getName]
+  odb::dbRow_destroy $band_row
+  odb::dbRow_create $block ${name}_fabric_band $site $x $y $orient HORIZONTAL $sites $spacing
+  incr named
+}
+if {$named != $::env(TOP_FABRIC_BAND_ROWS)} {
+  utl::error FLW 896 "fabric band: $named rows under the pool pair for TOP_FABRIC_BAND_ROWS $::env(TOP_FABRIC_BAND_ROWS)"
+}
+puts [format "fabric band: %d rows from %.3f to %.3f um between %.3f and %.3f um" $named \
+  [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}] \
+  [expr {$cut_low / double($dbu)}] [expr {$cut_high / double($dbu)}]]
 
 # A sliver of core between a pool macro and the core edge, narrower than
 # the strap pitch, holds no rows and no cells: the pool grid's 2 um halo
@@ -138,3 +168,9 @@ if {$edge_density > 0} {
 tapcell -distance 25 -halo_width_x 0 -halo_width_y 0 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME)
+
+# The fabric band takes no cell but the fabric pins' port buffers, which
+# place_fabric_band puts there after global placement.
+source $::env(FLOW_LEVEL)/fabric_band.tcl
+odb::dbBlockage_create $block {*}[fabric_band_box $block]
+puts "fabric band blocked for placement"

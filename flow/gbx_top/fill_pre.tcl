@@ -1,0 +1,3 @@
+# the fabric band's free stretches take filler like every other row (fabric_band.tcl)
+source $::env(FLOW_LEVEL)/fabric_band.tcl
+clear_fabric_band_blockages
