@@ -168,6 +168,7 @@ proc place_fabric_band { input_master output_master } {
   set moved 0
   set worst 0
   set total 0
+  set held {}
   foreach entry [lsort -integer -index 0 $ports] {
     lassign $entry x bterm
     lassign [fabric_port_buffer $bterm] buffer port_net other copy_pin
@@ -200,9 +201,7 @@ proc place_fabric_band { input_master output_master } {
     set taken [lindex $rows $i 4]
     lappend taken [list $fit [expr { $fit + $width }]]
     lset rows $i 4 [lsort -integer -index 0 $taken]
-    $buffer setDoNotTouch 1
-    $port_net setDoNotTouch 1
-    $other setDoNotTouch 1
+    lappend held $buffer $port_net $other
     set off [expr { abs($fit - $want) }]
     set worst [expr { max($worst, $off) }]
     set total [expr { $total + $off }]
@@ -210,6 +209,13 @@ proc place_fabric_band { input_master output_master } {
   }
   if { $moved == 0 } {
     utl::error FLW 894 "Fabric band: no fabric pin over the band"
+  }
+  # A swapped cell's supply pins join their nets here: global_connect passes
+  # over a dont_touch cell (ODB-0383), and in run top-21's first tree step
+  # the 529 buffers' 1,058 supply pins stood unconnected (FLW-0804).
+  global_connect
+  foreach object $held {
+    $object setDoNotTouch 1
   }
 
   # The blockage over the whole band (tapcell.tcl) kept global placement out
