@@ -887,6 +887,11 @@ proc place_on_row { inst x y } {
   set best_y $y
   set best -1
   foreach row [[ord::get_db_block] getRows] {
+    # The top's fabric band holds its port buffers alone (flow/gbx_top/fabric_band.tcl).
+    # In run top-21's first tree step the root buffers of clk_port, at the
+    # median of their pins over the band, went there, were legalized to the
+    # band below the copies, and put the copies' clock pins 285 ps later.
+    if { [string match *_fabric_band [$row getName]] } continue
     set box [$row getBBox]
     set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - 1) }]
     set row_y [expr { min(max($y, [$box yMin]), [$box yMax] - 1) }]
