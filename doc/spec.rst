@@ -1222,10 +1222,6 @@ set after the first synthesis.
      - y 113 to 212, full width
      - interface units, pool macros, allocator, spill and refill buses,
        fabric buses, AHB and test logic
-   * - fabric band
-     - 12 rows just above copies 1 and 2, under the pool pair
-     - the port buffers of the fabric pins over the pair, each beside its
-       copy pin, and no other cell
 
 Four copies and three channels take 4 x 125 + 3 x 8 = 524 um, which leaves
 3 um at each end of a 530 um outline. The channel between copies 1 and 2

@@ -93,9 +93,14 @@ export TOP_FABRIC_INPUT_BUFFER ?= BUFx12f_ASAP7_75t_L
 # rows of the fabric band under the pool pair (tapcell.tcl, fabric_band.tcl)
 # and its port buffers: an input's drives its copy pin beside it, an
 # output's the net up to the north edge and the pin's load there. Run
-# top-20 has 264 inputs and 243 outputs over the band, some 40 pins in
-# every 5 um, whose buffers fill 12 rows to about half.
-export TOP_FABRIC_BAND_ROWS ?= 12
+# top-21 had 274 inputs and 255 outputs over a band of 12 rows, some 40
+# pins in every 5 um, whose buffers filled about a third of it. The band is
+# off (0 rows): in run top-21's global route the pins in the pair's middle
+# ran straight down on M5 or M7, but those near the pair's pin edges
+# detoured 50 to 110 um on M6, and with the fabric's BUFx2 driving the
+# whole net the worst missed setup by 279.3 ps before the repair (run
+# top-20, port buffers at the pair's corner: 53.9 ps).
+export TOP_FABRIC_BAND_ROWS ?= 0
 export TOP_FABRIC_BAND_INPUT ?= BUFx4f_ASAP7_75t_L
 export TOP_FABRIC_BAND_OUTPUT ?= BUFx8_ASAP7_75t_L
 # static control nets, each with a tree of its own before any other repair

@@ -304,8 +304,10 @@ utl::info FLW 860 "Placement: $driven fabric inputs driven by [$strong getName] 
 
 # Fabric pins over the pool pair: their port buffers go into the fabric band
 # beside their copy pins (fabric_band.tcl).
-source $::env(FLOW_LEVEL)/fabric_band.tcl
-place_fabric_band $::env(TOP_FABRIC_BAND_INPUT) $::env(TOP_FABRIC_BAND_OUTPUT)
+if { $::env(TOP_FABRIC_BAND_ROWS) > 0 } {
+  source $::env(FLOW_LEVEL)/fabric_band.tcl
+  place_fabric_band $::env(TOP_FABRIC_BAND_INPUT) $::env(TOP_FABRIC_BAND_OUTPUT)
+}
 
 # The top's own registers close each chain, from u_port3's scan output to
 # the top's anchor, in balanced segments ordered by place.

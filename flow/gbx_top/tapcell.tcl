@@ -171,6 +171,8 @@ tapcell -distance 25 -halo_width_x 0 -halo_width_y 0 \
 
 # The fabric band takes no cell but the fabric pins' port buffers, which
 # place_fabric_band puts there after global placement.
-source $::env(FLOW_LEVEL)/fabric_band.tcl
-odb::dbBlockage_create $block {*}[fabric_band_box $block]
-puts "fabric band blocked for placement"
+if {$::env(TOP_FABRIC_BAND_ROWS) > 0} {
+  source $::env(FLOW_LEVEL)/fabric_band.tcl
+  odb::dbBlockage_create $block {*}[fabric_band_box $block]
+  puts "fabric band blocked for placement"
+}
