@@ -418,3 +418,16 @@ before global and detailed routing.
      -
      -
      - gbx_top_run19.rst
+   * - top-21
+     - ``gbx_top``
+     - global route and its repair (run top-20's synthesis; commits 4702a2c
+       to 47227f3: the fabric band of 12 rows under the pool pair); not
+       routed; the band is off since commit 5af3a27
+     - -279.3 before the repair, -193.5 after it (global-route estimate,
+       the band's fabric inputs)
+     - -23,517
+     - -14.6 after the repair
+     - 86 (placed top); 377 (global route after the tree)
+     -
+     -
+     - gbx_top_run21.rst

@@ -66,11 +66,19 @@ and 2 whose pins stand over the pool pair. Run top-20 (the same record)
 moved the core reset's inverter to its loads and made the global routes
 after the tree timing-driven, and ended at setup -71.0 ps (TNS -3.0 ns),
 hold +8.8 ps, 446 tracks of overflow and 2 pins over the slew limit, with
-the same fabric inputs worst. No top row
-below comes from the current RTL. The figures in this README come from the
-commits named beside them; CI passed on commit ce8d9a1 (17 of 17 steps,
-1,635 s), and the commits after it change run records, the pending list
-and this README.
+the same fabric inputs worst. Run top-21 (runs/gbx_top_run21.rst) tried a
+band of 12 rows under the pool pair, just above copies 1 and 2, that holds
+the port buffers of the fabric pins over the pair beside their copy pins.
+Their port nets then ran straight down over the pair, some near its pin
+edges with M6 detours, but the fabric's own driver (the constraints'
+BUFx2) now drove the whole net: the band's inputs stood 66 ps below the
+other fabric inputs at the median, and the repair at global route ended at
+setup -193.5 ps (TNS -23.5 ns) and hold -14.6 ps on them (run top-20:
+-71.0 ps). The band is off by default (`TOP_FABRIC_BAND_ROWS` = 0), and
+the flow with it off builds run top-20's floorplan. No top row below comes
+from the current RTL. The figures in this README come from the commits
+named beside them; CI passed on commit 5af3a27 (17 of 17 steps, 1,447 s),
+and the commits after it change run records and this README.
 
 ![gbx_top finished](runs/gbx_top_final.png)
 
@@ -109,7 +117,7 @@ views are estimates.
 | Partition static IR drop | at most 1.0% | VDD 0.38% (2.63 mV), VSS 0.51% (3.59 mV) (estimates: typical-only SRAM power); maps runs/gbx_port_ir_vdd.png, runs/gbx_port_ir_vss.png | sign-off run port-14, `make ir-maps` |
 | Top clock tree | top registers with the copies' registers | re-balanced on the global route's parasitics (SS): copies' clk_port pins 430.2 to 440.6 ps, tck pins 506.2 to 519.1 ps, the top's registers at 890.5 ps against the copies' 891.8 ps; flat timing on the final layouts: the copies' port registers at 800.9 to 888.6 ps, the top's registers at the pool ports at a mean 70.5 ps after the copies' mean (target 30 ps); sign-off's clocks check: clk_fab port skew 122.8 ps against 100 | run top-11, `make flat-timing`, sign-off run top-11 |
 | Top setup and hold, every mode, SS, TT and FF | met | func setup -254.9 ps at SS (1,726 endpoints, TNS -51.4 ns, u_port3's status output into the counters worst), -116.8 ps at TT, -28.3 ps at FF; func hold -5.8 ps at FF (88 endpoints); shift hold -17.7 ps and output hold -15.7 ps at FF; capture hold -562.4 ps at SS (the lane inputs into the copies); run top-10's partial run: -224.3 ps, capture met | sign-off run top-11, runs/gbx_top_run11.rst |
-| Top routability | no overflow, no router violation | global route overflow 332 after the repair; detailed route 45 markers after 9 passes (14,654 to 45), 3 of them shorts; run top-10: 0 after 9 passes; on the current RTL, run top-17: 870 at global route, run top-18: 1,763, run top-19: 541, run top-20: 415, none routed | run top-11, runs/gbx_top_run11.rst, runs/gbx_top_run17.rst to runs/gbx_top_run19.rst |
+| Top routability | no overflow, no router violation | global route overflow 332 after the repair; detailed route 45 markers after 9 passes (14,654 to 45), 3 of them shorts; run top-10: 0 after 9 passes; on the current RTL, run top-17: 870 at global route, run top-18: 1,763, run top-19: 541, run top-20: 415, run top-21: 377 (placed top: 86), none routed | run top-11, runs/gbx_top_run11.rst, runs/gbx_top_run17.rst to runs/gbx_top_run21.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and LVS fail on the router's markers, crossings on one chain end (the configuration is mended and `--only crossings` passes on the same layout), levels on a stale pending row (removed; the check itself passes); slack, clocks, electrical and IR drop open | sign-off run top-11 |
 | Top static IR drop, copies in place | at most 1.4% | 3.62% VDD, 2.75% VSS (estimates), at a clock buffer in the row between pool macro 1 and the north edge, maps runs/gbx_top_ir_vdd.png, runs/gbx_top_ir_vss.png; run top-10: 2.25% and 2.39% in the same row; run top-7 with each copy's load spread along its pin straps (`make ir-spread`): the copies 0.83 to 1.06% and 0.76 to 0.94% | sign-off run top-11; run top-7, runs/gbx_top_run7.rst |
 | Whole block power at the peak-load workload | | 518.5 mW (estimate, run top-11 with run port-13's copies); the partition alone 116.1 mW (run port-14) | sign-off runs top-11, port-13 and port-14 |
@@ -171,9 +179,16 @@ Open, each with its figure in `signoff/pending` where a check misses:
   fabric inputs of copies 1 and 2 whose pins stand over the pool pair),
   hold +4.0 ps and 15 pins over the slew limit; run top-20 (commit
   ce8d9a1) at -71.0 ps (TNS -3.0 ns), hold +8.8 ps, 446 tracks of
-  overflow. Next: the fabric inputs over the pool pair on a short
-  upper-layer route or a repeater beside the pair, then detailed route,
-  ECO, finish and the whole sign-off. The top's
+  overflow; run top-21 (commits 4702a2c to 47227f3, the fabric band of 12
+  rows) at -193.5 ps (TNS -23.5 ns), hold -14.6 ps and 78 pins over the
+  slew limit after its repair, the band's fabric inputs worst: the
+  fabric's own driver on the whole net over the pair costs more than the
+  corner buffers' detour, so the band is off. Next: a driver near the pins
+  of the fabric inputs over the pool pair (the band may still serve the
+  outputs), the repair at global route reading the constraints again on
+  the global route's parasitics (its port budgets now count from a
+  register chosen on the placement's estimate, 105 ps after the mean in
+  run top-21), then detailed route, ECO, finish and the whole sign-off. The top's
   sign-off rows below are from run top-11, whose RTL had neither the
   interface stage nor the mends of commits 0ee96f5, c4dc780, f517350 and
   1eb199a. Flat timing, the floorplan check and the hand-off views need a
@@ -235,7 +250,7 @@ folder.
 | `make capture-paths`, `make capture-paths-fault` | on the top's synthesized database, the capture constraints time each path group between `clk_fab` and `clk_port`; with the two test clocks declared exclusive the check must fail |
 | `make model` | both Murphi models and their rule mutants (outside CI, about 6 minutes) |
 | `make port-synth port-floorplan port-place port-cts port-route port-eco port-finish port-abstract` | the partition's flow stage by stage, each restarting from the database of the stage before; `port-eco` repairs the routed partition in two rounds on its extracted parasitics, one mode and corner a session, then in a hold round lists the hold misses of every mode at SS, TT and FF and mends them at SS where setup allows (`ECO_HOLD_FIX=0` leaves it out), and routes only the nets it touched; `port-eco-report` times the result one mode and corner a session; `FLOW_THREADS` pins the threads (8) |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial; with run top-17's regions global placement diverges); `TOP_UNIT_POOL_ROWS` (15) is the height in um of the rows in which units 1 and 2 span their copy's whole width; `make top-place-congestion` globally routes the placed top and lists its overflow by 25 um window; `TOP_FABRIC_INPUT_BUFFER` (BUFx12f) is the fabric inputs' port buffer, placed on the row nearest its pin; `TOP_CENTRE_REGISTERS` (`rst_core_n*`) names the registers moved to the median of their loads after global placement; `TOP_FOLLOW_ROUNDS` (4) bounds the buffers that keep the copies' registers on the mean of the top's registers |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | the top's flow stage by stage; `top-grt` balances the copies' clock pins again on the global route's parasitics; a repair of slew, capacitance, the worst quarter of the setup endpoints and hold follows there (`TOP_GRT_REPAIR=0` leaves it out); `TOP_CENTRE_SHARED=1` moves the registers that feed several copies to the centre of their loads after global placement (off: it crowded the corridor under the pool macros in run top-11's trial); `TOP_POOL_EDGE_DENSITY=N` caps the cell density at N% beside the pool pair's pin edges during global placement (off; run top-13's trial; with run top-17's regions global placement diverges); `TOP_UNIT_POOL_ROWS` (15) is the height in um of the rows in which units 1 and 2 span their copy's whole width; `make top-place-congestion` globally routes the placed top and lists its overflow by 25 um window; `TOP_FABRIC_INPUT_BUFFER` (BUFx12f) is the fabric inputs' port buffer, placed on the row nearest its pin; `TOP_FABRIC_BAND_ROWS=N` keeps N rows under the pool pair for the port buffers of the fabric pins over it, each beside its copy pin (off; run top-21's trial with 12); `TOP_CENTRE_REGISTERS` (`rst_core_n*`) names the registers moved to the median of their loads after global placement; `TOP_FOLLOW_ROUNDS` (4) bounds the buffers that keep the copies' registers on the mean of the top's registers |
 | `make top-eco` | the routed top's ECO: one repair session a mode and corner on the extracted parasitics, the touched nets routed, a hold round and trim, the clock tree held (`TOP_ECO=0` finishes from the first route; its settings are named `TOP_ECO_*`, apart from the partition's `ECO_*`) |
 | `make ir-offsets` | sign-off's IR check of the top at shifted offsets of the bump array |
 | `make cell-makeup`, `make cell-makeup-fault` | cells of each level by kind at synthesis and in the final layout |
