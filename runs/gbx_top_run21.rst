@@ -125,13 +125,17 @@ the worst quarter of 849 endpoints ended at -167.2 ps (TNS -14.0 ns) on the
 same input, which no repair may touch, and its hold repair inserted 1,657
 buffers (run top-20: 785).
 
-Those figures count the port budgets from the register that the SDC's
-``at_mean_arrival`` found at the mean when the repair step read the
-constraints, on the placement's estimate; on the global route's parasitics
-that register's clock arrives at 958.2 ps, 105 ps after the registers'
-mean. A session of its own on the balanced database, with the constraints
-read again after the global route's parasitics (reference at 844.2 ps),
-read -226.0 ps (TNS -52.4 ns) and, for each fabric port, the worst path:
+The figures before the repair count the port budgets from the register
+that the SDC's ``at_mean_arrival`` found at the mean when the step first
+read the constraints, before any parasitics; on the global route's
+parasitics that register's clock arrives at 958.2 ps, 105 ps after the
+registers' mean. The step reads the constraints again after its slew
+repair, on the global route's parasitics, so its setup repair and its last
+report count from budgets read on them (the last report's register at
+872.7 ps). A session of its own on the balanced database, with the
+constraints read again after the global route's parasitics (reference at
+844.2 ps), read -226.0 ps (TNS -52.4 ns) and, for each fabric port, the
+worst path:
 
 =================  =====  =======  ======  =========
 fabric ports        count   worst   median  violating
@@ -150,7 +154,7 @@ the pin takes the fabric's drive on a few fF. The
 band's outputs are good.
 
 After the repair (its final slew pass included), on the global route's
-parasitics at SS and on the same early reference: setup -193.5 ps (TNS
+parasitics at SS and the budgets read on them: setup -193.5 ps (TNS
 -23.5 ns), the 20 worst again the band's inputs (fab2_tx_data[106],
 [107], [109]), hold -14.6 ps, and 78 pins over the slew limit, up to 807.7
 ps (run top-20: -71.0 ps, TNS -3.0 ns, hold +8.8 ps, 2 pins). The run was
@@ -164,11 +168,10 @@ Next
 - The fabric inputs over the pair need a driver near their pins, which the
   band cannot give. The band may still serve the outputs over the pair,
   whose buffers then drive the long net themselves.
-- The repair at global route reads the constraints before the global
-  route's parasitics exist, so its port budgets count from a register
-  chosen on the placement's estimate (105 ps late in this run; run top-20's
-  stood at 852.7 ps against a mean of 862.9 ps). Reading them again after the global
-  route's parasitics, as the side session did, is the next change to the
-  repair step; it was not run in the flow.
+- The repair step's report before its repair counts the port budgets from
+  a register chosen before any parasitics (105 ps after the mean in this
+  run), so its figures before the repair are not comparable with those
+  after it; reading the constraints once the global route's parasitics
+  exist would make that report true.
 - Then detailed route, ECO, finish and the whole sign-off, the pool's
   write-first schedule with it.

@@ -185,10 +185,7 @@ Open, each with its figure in `signoff/pending` where a check misses:
   fabric's own driver on the whole net over the pair costs more than the
   corner buffers' detour, so the band is off. Next: a driver near the pins
   of the fabric inputs over the pool pair (the band may still serve the
-  outputs), the repair at global route reading the constraints again on
-  the global route's parasitics (its port budgets now count from a
-  register chosen on the placement's estimate, 105 ps after the mean in
-  run top-21), then detailed route, ECO, finish and the whole sign-off. The top's
+  outputs), then detailed route, ECO, finish and the whole sign-off. The top's
   sign-off rows below are from run top-11, whose RTL had neither the
   interface stage nor the mends of commits 0ee96f5, c4dc780, f517350 and
   1eb199a. Flat timing, the floorplan check and the hand-off views need a
